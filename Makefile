@@ -182,5 +182,6 @@ signoff: backend-ring_stop backend-hatysa
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/ring_stop.toml -j $(SIGNOFF_JOBS) --out build/signoff/ring_stop || touch $(SIGNOFF_FAILED)
 	signoff run signoff/hatysa.toml -j $(SIGNOFF_JOBS) --out build/signoff/hatysa || touch $(SIGNOFF_FAILED)
-	$(MAKE) scan-shift-ring_stop scan-shift-hatysa reset-x-ring_stop reset-x-hatysa sram-test
+	$(MAKE) -k scan-shift-ring_stop scan-shift-hatysa reset-x-ring_stop reset-x-hatysa sram-test flat-timing ir-split \
+	    || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)

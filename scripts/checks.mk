@@ -181,3 +181,99 @@ sram-test: tests/cases/sram_wrapper.f tb/sram_wrapper_tb.sv $(SIM_SRAM_MODELS)
 	@mkdir -p $(CHECKS)/sram
 	$(call simulate,sram_wrapper_tb,,tests/cases/sram_wrapper.f,$(CHECKS)/sram/sim.log)
 	@$(call expect-pass,$(CHECKS)/sram/sim.log,SRAM WRAPPER PASS)
+
+# Flat timing across the hierarchy
+
+FLAT_TIMING := build/flat_timing
+HATYSA_PARASITICS := $(HATYSA)/parasitics
+
+# Extract the top's own wires at one corner, in the same way as the partition's views
+$(HATYSA_PARASITICS)/hatysa_%.spef: $(HATYSA_FINAL)/hatysa.def flow/common/extract.tcl flow/common/open_corners.tcl
+	@mkdir -p $(HATYSA)/logs
+	$(HATYSA_CORNER_ENV) CORNERS=$* STAGE_INPUT=$(HATYSA_FINAL)/hatysa.odb SPEF=$@ \
+	    $(call layout,flow/common/extract.tcl,$(HATYSA)/logs/extract_$*.log)
+
+# The partition's parasitics are written with its timing views
+$(RING_STOP_VIEWS)/ring_stop_%.spef: $(RING_STOP_VIEWS)/ring_stop_%.lib
+	@test -f $@
+
+# Read the kit's sequential libraries without the enable condition on the clock gates' clock arcs. With it, a gate whose
+# enable is held passes no edge, and the registers behind it go untimed.
+FLAT_LIBERTY := $(FLAT_TIMING)/liberty
+$(FLAT_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+# $(call flat-libs,CORNER_LIBS)
+flat-libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(FLAT_LIBERTY)/$(notdir $(lib)),$(lib))) \
+    $(LIB_DIR)/fakeram7_256x34.lib $(HATYSA_SRAM_LIB)
+FLAT_LIBS_slow := $(call flat-libs,$(SLOW_LIBS))
+FLAT_LIBS_fast := $(call flat-libs,$(FAST_LIBS))
+
+# One session for each mode and corner, with only that corner loaded
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_COPIES := u_stop0 u_stop1 u_stop2 u_stop3
+FLAT_UNANNOTATED_PCT := 0.1
+FLAT_INPUTS := scripts/flat_timing.tcl $(HATYSA_FINAL)/hatysa.v $(RING_STOP_FINAL)/ring_stop.v \
+    $(filter $(FLAT_LIBERTY)/%,$(FLAT_LIBS_slow) $(FLAT_LIBS_fast)) $(HATYSA_SDC) constraints/hatysa_shift.sdc \
+    $(foreach corner,$(FLAT_CORNERS),$(HATYSA_PARASITICS)/hatysa_$(corner).spef $(RING_STOP_VIEWS)/ring_stop_$(corner).spef)
+
+# Mode and corner of a session's folder name, such as func_slow
+flat-mode = $(word 1,$(subst _, ,$(1)))
+flat-corner = $(word 2,$(subst _, ,$(1)))
+
+# $(call flat-spefs,CORNER,COPIES)
+flat-spefs = $(foreach copy,$(2),$(copy) $(RING_STOP_VIEWS)/ring_stop_$(1).spef)
+
+# $(call flat-run,MODE,CORNER,FOLDER,COPIES_WITH_PARASITICS,SDC)
+define flat-run
+mkdir -p $(3) && MODE=$(1) CORNER=$(2) REPORT_DIR=$(3) THREADS=$(THREADS) TOP=hatysa PARTITION=ring_stop LIB_FILES="$(FLAT_LIBS_$(2))" \
+    TOP_NETLIST=$(HATYSA_FINAL)/hatysa.v PARTITION_NETLIST=$(RING_STOP_FINAL)/ring_stop.v \
+    TOP_SPEF=$(HATYSA_PARASITICS)/hatysa_$(2).spef PARTITION_SPEFS="$(call flat-spefs,$(2),$(4))" SDC=$(5) \
+    UNANNOTATED_PCT=$(FLAT_UNANNOTATED_PCT) $(call layout,scripts/flat_timing.tcl,$(3)/flat.log)
+endef
+
+$(FLAT_SESSIONS:%=$(FLAT_TIMING)/%/flat.pass): $(FLAT_TIMING)/%/flat.pass: $(FLAT_INPUTS)
+	rm -f $@
+	$(call flat-run,$(call flat-mode,$*),$(call flat-corner,$*),$(@D),$(FLAT_COPIES),constraints/hatysa_$(call flat-mode,$*).sdc)
+	@$(call expect-pass,$(@D)/flat.log,FLAT TIMING PASS)
+	touch $@
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing: $(FLAT_SESSIONS:%=$(FLAT_TIMING)/%/flat.pass)
+	@cat $(FLAT_SESSIONS:%=$(FLAT_TIMING)/%/summary.txt)
+
+# Show the check failing without the parasitics of one partition copy, and on a clock period tightened to 850 ps
+FLAT_BAD := $(FLAT_TIMING)/bad
+flat-timing-bad: $(FLAT_INPUTS)
+	! { $(call flat-run,func,slow,$(FLAT_BAD)/no_parasitics,$(filter-out u_stop2,$(FLAT_COPIES)),$(HATYSA_SDC)); }
+	grep -q 'FAULT: u_stop2 has no parasitics' $(FLAT_BAD)/no_parasitics/flat.log
+	grep -q 'FAULT: .* loaded drivers have no or partial parasitics' $(FLAT_BAD)/no_parasitics/flat.log
+	@mkdir -p $(FLAT_BAD)/period
+	sed 's/-period 888 /-period 850 /' $(HATYSA_SDC) > $(FLAT_BAD)/period/hatysa_func.sdc
+	! cmp -s $(HATYSA_SDC) $(FLAT_BAD)/period/hatysa_func.sdc
+	! { $(call flat-run,func,slow,$(FLAT_BAD)/period,$(FLAT_COPIES),$(FLAT_BAD)/period/hatysa_func.sdc); }
+	grep -q 'FAULT: setup slack' $(FLAT_BAD)/period/flat.log
+	@echo "The flat timing check failed without one copy's parasitics and at a tightened period, as it must"
+
+# IR drop split between the levels
+
+# Static IR drop of both levels together, per rail, from the specification; each level's share is in its limits
+IR_TOTAL_PCT := 3.0
+IR_SPLIT_LIMITS := --partition-limits signoff/ring_stop.limits.toml --top-limits signoff/hatysa.limits.toml \
+    --total-pct $(IR_TOTAL_PCT)
+
+.PHONY: ir-split ir-split-bad
+ir-split: scripts/ir_split.py
+	$(PYTHON) scripts/ir_split.py --partition-report build/signoff/ring_stop/report.json \
+	    --top-report build/signoff/hatysa/report.json $(IR_SPLIT_LIMITS)
+
+# Show the check failing on a top whose drop is within the total but over its own share
+ir-split-bad: scripts/ir_split.py tests/cases/ir_split/ring_stop.json tests/cases/ir_split/hatysa_over_share.json
+	@mkdir -p build/checks/ir_split
+	! $(PYTHON) scripts/ir_split.py --partition-report tests/cases/ir_split/ring_stop.json \
+	    --top-report tests/cases/ir_split/hatysa_over_share.json $(IR_SPLIT_LIMITS) | tee build/checks/ir_split/bad.log
+	grep -q 'FAULT: VDD: the top drops 2.400%, over its share of 2%' build/checks/ir_split/bad.log
+	@echo "The IR split check failed on a top over its share, as it must"
