@@ -172,7 +172,7 @@ bench-ring_stop bench-hatysa: bench-%:
 # Continuous integration, run as 'make -j 4 ci'
 .PHONY: ci
 ci: bench-hatysa bench-ring_stop ci-ring_stop early-ring_stop early-hatysa check-floorplan-bad \
-    scan-shift-ring_stop reset-x-ring_stop reset-x-hatysa sram-test
+    scan-shift-ring_stop reset-x-ring_stop reset-x-hatysa sram-test check-targets-bad
 
 # Every level from RTL to GDS, then the sign-off command and the own checks; the partition is judged before the top,
 # and a failure of either still lets the rest run
@@ -182,6 +182,6 @@ signoff: backend-ring_stop backend-hatysa
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/ring_stop.toml -j $(SIGNOFF_JOBS) --out build/signoff/ring_stop || touch $(SIGNOFF_FAILED)
 	signoff run signoff/hatysa.toml -j $(SIGNOFF_JOBS) --out build/signoff/hatysa || touch $(SIGNOFF_FAILED)
-	$(MAKE) -k scan-shift-ring_stop scan-shift-hatysa reset-x-ring_stop reset-x-hatysa sram-test flat-timing ir-split \
+	$(MAKE) -k scan-shift-ring_stop scan-shift-hatysa reset-x-ring_stop reset-x-hatysa sram-test flat-timing ir-split check-targets \
 	    || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)

@@ -277,3 +277,33 @@ ir-split-bad: scripts/ir_split.py tests/cases/ir_split/ring_stop.json tests/case
 	    --top-report tests/cases/ir_split/hatysa_over_share.json $(IR_SPLIT_LIMITS) | tee build/checks/ir_split/bad.log
 	grep -q 'FAULT: VDD: the top drops 2.400%, over its share of 2%' build/checks/ir_split/bad.log
 	@echo "The IR split check failed on a top over its share, as it must"
+
+# Layout targets that sign-off does not measure
+
+TARGETS_CHECK := build/targets
+TARGETS_LIMITS := --limits signoff/ring_stop.limits.toml signoff/hatysa.limits.toml
+TARGETS_KIT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(filter-out $(CELL_LEFS) $(RING_STOP_LEF),$(HATYSA_CELL_LEFS))
+
+# The final layouts are read where they lie and not rebuilt, so a missing one fails the check
+.PHONY: check-targets check-targets-bad
+check-targets: scripts/check_targets.py
+	@mkdir -p $(TARGETS_CHECK)
+	$(PYTHON) scripts/check_targets.py --partition-def $(RING_STOP_FINAL)/ring_stop.def \
+	    --top-def $(HATYSA_FINAL)/hatysa.def --lef $(TARGETS_KIT_LEFS) $(RING_STOP_LEF) $(TARGETS_LIMITS) \
+	    | tee $(TARGETS_CHECK)/targets.log
+
+# Show the check failing on a hand-made pair with SLVT cells over the limit, a 20 um channel, a cell in the notch
+# and a south pin on the west edge
+TARGETS_BAD := tests/cases/targets
+check-targets-bad: scripts/check_targets.py $(TARGETS_BAD)/ring_stop_slvt.def $(TARGETS_BAD)/hatysa_faults.def \
+    $(TARGETS_BAD)/ring_stop.lef
+	@mkdir -p $(TARGETS_CHECK)
+	! $(PYTHON) scripts/check_targets.py --partition-def $(TARGETS_BAD)/ring_stop_slvt.def \
+	    --top-def $(TARGETS_BAD)/hatysa_faults.def --lef $(TARGETS_KIT_LEFS) $(TARGETS_BAD)/ring_stop.lef \
+	    $(TARGETS_LIMITS) | tee $(TARGETS_CHECK)/bad.log
+	grep -q 'FAIL ring_stop: .* SLVT 60.0%' $(TARGETS_CHECK)/bad.log
+	grep -q 'FAIL whole design .* SLVT 54.3%' $(TARGETS_CHECK)/bad.log
+	grep -q 'FAIL x gap from u_stop2 to u_stop1 is 20.00 um' $(TARGETS_CHECK)/bad.log
+	grep -q 'FAIL 1 cells or macros in the quarter' $(TARGETS_CHECK)/bad.log
+	grep -q 'FAIL 1 top pins off their edges: cluster0_req_valid on west' $(TARGETS_CHECK)/bad.log
+	@echo "The targets check failed on $(TARGETS_BAD), as it must"
