@@ -934,6 +934,54 @@ input from the ordering point at its east end. The hop from ``u_stop0`` back to
 the ordering point runs about 180 um through the channel under the notch, and
 the ring pipeline stage splits it in two.
 
+Outline
+~~~~~~~
+
+The outline is derived from measured areas and is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Figure
+     - Value
+     - Source
+   * - ``ring_stop`` cells with taps, at the floorplan
+     - 2,523 um²
+     - synthesized netlist, 17,941 cells
+   * - ``ring_stop`` SRAM
+     - 3,000.5 um²
+     - 8 macros
+   * - partition core at 46.4%
+     - 11,898 um²
+     - 109.08 um square
+   * - partition side P, with 0.54 um margins
+     - 110.16 um
+     -
+   * - ``ring_stop`` cells after routing
+     - 3,175 um², 51.9% of the core
+     - run S3
+   * - ``hatysa`` cells after routing
+     - 2,744 um²
+     - run T4
+   * - ``hatysa`` buffer SRAM
+     - 722 um²
+     - 2 macros
+
+The partition side is P = sqrt((2,523 + 3,000.5) / 0.464) + 2 x 0.54 = 110.16 um.
+Scan, the clock tree and timing repair add 26% to the partition's cell area,
+which leaves the core at 52% after routing, with room for the ECOs.
+
+The die box is then W = 3P + 3 x 12 = 366.5 um by H = 2P + 2 x 12 = 244.3 um,
+and the L without the 183.2 x 122.2 um notch covers 67,150 um². The four
+partitions take 48,540 um². The remaining 18,610 um² of channels and
+ordering-point region hold 3,466 um² of the top's cells and SRAM, 19%. The
+channels are set by wiring rather than by area: each hop of the ring carries
+the 88 bits of both lanes plus the hold and configuration signals, and the
+channel under the notch also carries the clock trunk and the ring pipeline
+stage. The 12 um channels routed with no overflow in run T4, so the box of
+366.5 x 244.3 um is the outline to freeze.
+
 Pins
 ~~~~
 
@@ -946,23 +994,26 @@ Pins
      - Layer
    * - ``cluster0_*``, ``cluster1_*``
      - south edge, under ``u_stop0`` and ``u_stop1``
-     - M7
+     - M5
    * - ``cluster2_*``, ``cluster3_*``
-     - west edge, reached over their partitions on M6 and M7 or along the
-       north channel
+     - west edge, over ``u_stop2`` and ``u_stop3``
      - M6
    * - ``mem_req_*``
      - the two notch edges, near the inner corner
-     - M6 (west), M7 (south)
+     - M4 (west edge), M5 (south edge)
    * - APB, ``clk``, ``pclk``, resets, ``scan_*``, ``test_mode``
      - short east edge, below the notch
-     - M6
+     - M4
 
-Pins on an east or west edge use the horizontal M6 and pins on a south edge the
-vertical M7, the layers on which the top may cross the partitions.
+Pins on the south edge and the notch's south edge use the vertical M5, and pins
+on the east edge and the notch's west edge the horizontal M4, both in the margin
+outside the partitions. The west edge lies over ``u_stop2`` and ``u_stop3``, so
+its pins use M6, the lowest horizontal layer on which the top may cross a
+partition.
 
 A partition has its ring, configuration, hold, clock, reset, ``stop_id`` and
-scan pins on its north side and its cluster pins on its south side, on M5.
+scan pins on its north side and its cluster pins on its south side, on M3.
+Its supply pins are its M5 straps.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
