@@ -50,7 +50,10 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # instead of timed against the clock. The bound counts both port budgets, which leaves 200 ps inside the partition.
 set gated_outputs [get_ports {cluster_req_ready cluster_snp_valid cluster_upd_ready}]
 # The reset's input delay counts from the mean clock arrival, which the bound ignores, so the bound adds it back.
-set reset_launch [mean_clock_arrival core_clk]
+# With both corners loaded, as in the layout flow, the slow corner's arrival is taken.
+if {[catch {mean_clock_arrival core_clk} reset_launch]} {
+    set reset_launch [mean_clock_arrival core_clk slow]
+}
 set_max_delay [expr {$reset_launch + 400 + 200 + 455}] -ignore_clock_latency -from [get_ports rst_n] -to $gated_outputs
 set_false_path -hold -from [get_ports rst_n] -to $gated_outputs
 
