@@ -11,7 +11,7 @@ estimate_parasitics -placement
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq $clock_port} {
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clock_ports} {
         continue
     }
     set bare 0
@@ -39,21 +39,22 @@ set_opt_config -keep_port_buffers 1
 detailed_placement
 puts "Clock tree: $port_buffers port buffers added"
 
-# Take the macros' clock pins off the clock net. The tree builder would give them a tree of their own that arrives well
-# before the registers' one, which costs hold buffers at every macro input.
+# Take the SRAMs' clock pins off the clock net. The tree builder would give them a tree of their own that arrives well
+# before the registers' one, which costs hold buffers at every SRAM input. Hardened partitions stay on the net, so that
+# the builder balances the registers around them against their internal latency.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] ne $sram_master} {
         continue
     }
     set iterm [$inst findITerm $macro_clock_pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "macro [$inst getName] has no clock pin $macro_clock_pin on a net"
+        error "SRAM [$inst getName] has no clock pin $macro_clock_pin on a net"
     }
     lappend macro_clock_pins $iterm
     $iterm disconnect
 }
-puts "Clock tree: [llength $macro_clock_pins] macro clock pins taken off the clock net"
+puts "Clock tree: [llength $macro_clock_pins] SRAM clock pins taken off the clock net"
 
 # Build the tree from buffers alone, with its skew bounded so that no skew is spent on paths
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
@@ -134,10 +135,88 @@ clock_tree_synthesis -keep_tree -max_skew $clock_max_skew
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Free the test controls for the repairs. Sign-off holds the nets behind them to the slew limits whatever their
+# constant, and repair passes over a net that case analysis holds.
 if {!$::functional_only} {
-    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports $test_ports]
 }
 estimate_parasitics -placement
+
+# Lag hardened partitions behind the registers around them
+if {[info exists partition_master]} {
+    # Read a partition's internal clock latency at the slow corner from its timing model, midway between its shortest and
+    # longest tree paths, at the slew that its clock pin sees
+    proc partition_latency {pin} {
+        set master [get_property [get_property $pin instance] ref_name]
+        set model [lsearch -inline -glob $::env(SLOW_LIB_FILES) */${master}_slow.lib]
+        if {$model eq ""} {
+            error "no slow timing model of $master"
+        }
+        set stream [open $model]
+        set text [read $stream]
+        close $stream
+        set slew [get_property $pin slew_max]
+        set latency 0.0
+        foreach path {min_clock_tree_path max_clock_tree_path} {
+            set pattern [string map [list PATH $path] {timing_type : PATH;\s*cell_rise\((\w+)\) \x7b\s*values\("([^"]*)"}]
+            if {![regexp $pattern $text -> template values]} {
+                error "$model has no $path"
+            }
+            set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \x7b[^\x7d]*index_1\("([^"]*)"}]
+            regexp $pattern $text -> index
+            set index [split $index ,]
+            set values [split $values ,]
+            set value [lindex $values end]
+            for {set i 1} {$i < [llength $index]} {incr i} {
+                set low [lindex $index [expr {$i - 1}]]
+                set high [lindex $index $i]
+                if {$slew <= $high} {
+                    set share [expr {($slew - $low) / ($high - $low)}]
+                    set value [expr {[lindex $values [expr {$i - 1}]] * (1 - $share) + [lindex $values $i] * $share}]
+                    break
+                }
+            }
+            set latency [expr {$latency + $value / 2.0}]
+        }
+        return $latency
+    }
+
+    # Give a pin's rising arrival at the slow corner, midway between early and late
+    proc slow_arrival {pin} {
+        with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+        if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "no core_clk arrival at [get_full_name $pin]"
+        }
+        expr {($early + $late) / 2.0}
+    }
+
+    # Delay each partition's clock pin until its internal registers arrive a little after the top's registers. The tree
+    # builder balances the top against the partitions' longest internal path, so the top's registers come late against
+    # their mean. The cluster inputs of stops 2 and 3 cross their partitions on top wires of about 80 ps, which with the
+    # derates on both clock paths miss the 355 ps budget by some 20 ps, while the paths out of the partitions keep over
+    # 100 ps in hand, so the partitions take the small lag set in the settings.
+    set top_arrival [mean_clock_arrival core_clk slow]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $partition_master} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/$macro_clock_pin]
+        for {set added 0} {$added < 8} {incr added} {
+            set gap [expr {$top_arrival + $partition_clock_lag - [slow_arrival $pin] - [partition_latency $pin]}]
+            if {$gap < $partition_clock_tolerance} {
+                break
+            }
+            insert_buffer -buffer_cell $partition_clock_buffer -load_pins $pin -buffer_name partition_clock_buffer \
+                -net_name partition_clock_net
+            estimate_parasitics -placement
+        }
+        puts [format "Clock tree: %s gets %d delay buffers, %.1f ps short of its aim, %.1f ps after the top's mean of %.1f ps" \
+            [$inst getName] $added $gap $partition_clock_lag $top_arrival]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
 report_clock_skew -digits 1
 report_worst_slack -max
 report_worst_slack -min

@@ -1,4 +1,4 @@
-"""GDS of a routed layout"""
+"""GDS of a routed layout, with the hardened blocks it places"""
 
 import argparse
 import re
@@ -14,6 +14,7 @@ parser.add_argument("--lef", nargs="+", required=True, help="technology LEF firs
 parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
 parser.add_argument("--allow-empty", default="", help="pattern of the cells that may have no layout")
 parser.add_argument("--out", required=True)
+parser.add_argument("--blocks", nargs="*", default=[], help="layouts of hardened blocks, each with its block as top cell")
 args = parser.parse_args()
 
 # Name the LEF files outright, because the technology file's own list counts from the DEF's folder and loses the vias
@@ -36,6 +37,30 @@ layout.read(args.def_file, options)
 top = layout.cell(args.top)
 if top is None:
     sys.exit(f"error: {args.def_file} has no cell {args.top}")
+
+# Fill each hardened block's cell from its own GDS. The reader leaves a block's cell empty even where its layout is
+# named among the cells' layouts, so the block's GDS is read over it; the kit's cells in it are the same as ours.
+empty_cells = {layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty()}
+block_cells = set()
+for path in args.blocks:
+    print(f"Reading {path}")
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    block_layout = db.Layout()
+    block_layout.read(path)
+    block_cells.update(cell.name for cell in block_layout.top_cells())
+    layout.read(path, block_options)
+
+# Move each instance of a block that was empty when the DEF was read, since its turned placement was taken about an
+# empty box: the DEF's location is the lower-left corner of the placed block
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name not in block_cells or name not in empty_cells:
+        continue
+    turn = db.Trans(instance.trans.rot, instance.trans.is_mirror(), 0, 0)
+    corner = instance.cell.bbox().transformed(turn).p1
+    instance.trans = db.Trans(instance.trans.rot, instance.trans.is_mirror(), instance.trans.disp - db.Vector(corner))
+    print(f"Block {name} placed at {instance.bbox().p1} {instance.trans}")
 
 # Refuse cells without layout, but for those allowed to stay empty
 allowed = re.compile(args.allow_empty) if args.allow_empty else None

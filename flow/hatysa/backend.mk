@@ -42,7 +42,7 @@ $(HATYSA)/$(1).odb: $(HATYSA)/$(1).sum
 	    $$(call layout,$(2),$(HATYSA)/logs/$(1).log)
 endef
 
-$(eval $(call hatysa-backend-stage,10_cts,$(HATYSA_FLOW)/clock_tree.tcl,$(HATYSA)/9_detail.odb))
+$(eval $(call hatysa-backend-stage,10_cts,flow/common/clock_tree.tcl,$(HATYSA)/9_detail.odb))
 $(eval $(call hatysa-backend-stage,11_groute,flow/common/global_route.tcl,$(HATYSA)/10_cts.odb))
 $(eval $(call hatysa-backend-stage,12_route,flow/common/detail_route.tcl,$(HATYSA)/11_groute.odb))
 $(eval $(call hatysa-backend-stage,13_final,flow/common/finish.tcl,$(HATYSA)/12_route.odb))
@@ -58,8 +58,8 @@ $(HATYSA_FINAL)/hatysa.v: $(HATYSA)/13_final.odb
 	cp $(HATYSA)/13_final.v $@
 
 # GDS with the kit's cells and the partitions as instances
-$(HATYSA_FINAL)/hatysa.gds: $(HATYSA_FINAL)/hatysa.def $(RING_STOP_GDS) $(HATYSA_FLOW)/gds.py
-	$(PYTHON) $(HATYSA_FLOW)/gds.py --tech $(HATYSA_KLAYOUT_TECH) --def $< --top hatysa \
+$(HATYSA_FINAL)/hatysa.gds: $(HATYSA_FINAL)/hatysa.def $(RING_STOP_GDS) flow/common/gds.py
+	$(PYTHON) flow/common/gds.py --tech $(HATYSA_KLAYOUT_TECH) --def $< --top hatysa \
 	    --lef $(TECH_LEF) $(HATYSA_CELL_LEFS) --gds $(HATYSA_CELL_GDS) --blocks $(RING_STOP_GDS) \
 	    --allow-empty '$(HATYSA_EMPTY_CELLS)' --out $@ 2>&1 | tee $(HATYSA)/logs/gds.log
 

@@ -43,6 +43,7 @@ set port_buffer BUFx2_ASAP7_75t_L
 # The partitions stay on the tree as sinks, whose own latency the tree builder reads from their
 # timing models, so the top's registers arrive with the partitions' internal registers.
 set clock_ports {clk pclk}
+set test_ports {scan_en test_mode}
 set macro_clock_pin clk
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set min_clock_layer M4

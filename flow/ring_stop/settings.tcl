@@ -43,7 +43,8 @@ set scan_skip_patterns {*sync*.stage1* *sync*.stage2*}
 set port_buffer BUFx2_ASAP7_75t_L
 
 # Clock tree
-set clock_port clk
+set clock_ports {clk}
+set test_ports {scan_en}
 set macro_clock_pin clk
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set min_clock_layer M4
