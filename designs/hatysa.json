@@ -85,7 +85,7 @@
       "+test=bank_budget",
       "+test=share",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_reset,review",
       "+test=victim",
       "+test=hold",
       "+test=registers",

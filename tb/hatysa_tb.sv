@@ -173,6 +173,25 @@ module hatysa_tb;
   longint unsigned ordered_by_owner [STOP_COUNT];
   longint unsigned stall_cycles = 0;
   logic [RESPONSE_WIDTH-1:0] response_of [STOP_COUNT][line_t];
+  longint unsigned word_cycle_of [STOP_COUNT][line_t];
+
+  // Lines each cluster holds, and the fills it still waits for
+  typedef struct {
+    line_t line;
+    logic [7:0] txn;
+    req_type_t kind;
+    bit ordered;
+    bit spoiled;
+    longint unsigned due;
+  } fill_t;
+
+  fill_t fills [STOP_COUNT][$];
+  filter_state_t holding [STOP_COUNT][line_t];
+  int fill_delay_min [STOP_COUNT];
+  int fill_delay_max [STOP_COUNT];
+  bit keep_spoiled_fills = 0;
+  int spoiled_fills [STOP_COUNT];
+  int holding_checks = 0;
 
   // Report a bench failure
   function automatic void bench_fail(string text);
@@ -233,6 +252,10 @@ module hatysa_tb;
   // Check that reset takes every ready and valid down at once
   always @(negedge rst_n) begin
     model.reset();
+    for (int c = 0; c < STOP_COUNT; c++) begin
+      fills[c].delete();
+      holding[c].delete();
+    end
     #0.05;
     for (int c = 0; c < STOP_COUNT; c++) begin
       if (req_ready[c] !== 1'b0 || upd_ready[c] !== 1'b0 || snp_valid[c] !== 1'b0) begin
@@ -268,6 +291,7 @@ module hatysa_tb;
           request = request_t'(req_data[c]);
           if (first_accept_cycle[c] == 0) first_accept_cycle[c] = cycle;
           model.request_accepted(c, request, cycle);
+          if (request.req_type != REQ_WRITE_BACK) fill_expected(c, request);
           held_lines[c].push_back(request.line_addr);
           request_cycle_of[c][request.line_addr] = cycle;
           if (held_lines[c].size() > 64) void'(held_lines[c].pop_front());
@@ -314,6 +338,7 @@ module hatysa_tb;
         if (snp_valid[c] && snp_ready[c]) begin
           snoop = snoop_t'(snp_data[c]);
           model.snoop_observed(c, snoop, cycle);
+          snoop_taken(c, snoop);
           item.update = '0;
           item.caused = 1;
           item.cause_owner = snoop.stop;
@@ -353,6 +378,7 @@ module hatysa_tb;
         if (upd_valid[c] && upd_ready[c]) begin
           item = update_queue[c].pop_front();
           model.update_accepted(c, item.update, cycle, item.caused, item.cause_owner, item.cause_txn);
+          line_given_up(c, item.update.line_addr, item.update.kind);
           update_cycle_of[c][item.update.line_addr] = cycle;
         end
         if (!(upd_valid[c] && !upd_ready[c])) begin
@@ -385,10 +411,93 @@ module hatysa_tb;
   // Keep a cluster's updates in the order they may be sent
   function automatic void queue_update(int c, pending_update_t item);
     int position = update_queue[c].size();
+    line_given_up(c, item.update.line_addr, item.update.kind);
     // Leave the head alone while it is offered
     while (position > 1 && update_queue[c][position-1].not_before > item.not_before) position--;
     update_queue[c].insert(position, item);
   endfunction
+
+  // Cluster holdings. A fill arrives some cycles after the memory side takes its request, and
+  // a fill that a back-invalidate or an invalidating snoop met while outstanding is used once
+  // and not kept (Hatysa-RS interface, Cluster rules).
+  function automatic void fill_expected(int c, request_t request);
+    fill_t fill;
+    fill.line = request.line_addr;
+    fill.txn = request.txn_id;
+    fill.kind = request.req_type;
+    fill.ordered = 0;
+    fill.spoiled = 0;
+    fill.due = 0;
+    fills[c].push_back(fill);
+  endfunction
+
+  function automatic void fill_ordered(int c, logic [7:0] txn);
+    foreach (fills[c][i]) begin
+      if (!fills[c][i].ordered && fills[c][i].txn == txn) begin
+        fills[c][i].ordered = 1;
+        fills[c][i].due = cycle + longint'($urandom_range(fill_delay_max[c], fill_delay_min[c]));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void spoil_fills(int c, line_t line, bit ownership_only);
+    foreach (fills[c][i]) begin
+      if (fills[c][i].line == line && !fills[c][i].spoiled && (!ownership_only || asks_ownership(fills[c][i].kind))) begin
+        fills[c][i].spoiled = 1;
+        spoiled_fills[c]++;
+      end
+    end
+  endfunction
+
+  function automatic void snoop_taken(int c, snoop_t snoop);
+    if (snoop.kind == SNOOP_BACK_INVAL || asks_ownership(snoop.req_type)) begin
+      holding[c].delete(snoop.line_addr);
+      spoil_fills(c, snoop.line_addr, 0);
+    end else begin
+      if (holding[c].exists(snoop.line_addr)) holding[c][snoop.line_addr] = STATE_SHARED;
+      spoil_fills(c, snoop.line_addr, 1);
+    end
+  endfunction
+
+  // An eviction or downgrade gives up the line, and any data still on its way for it
+  function automatic void line_given_up(int c, line_t line, update_kind_t kind);
+    if (kind == UPDATE_EVICT) begin
+      holding[c].delete(line);
+      spoil_fills(c, line, 0);
+    end else if (kind == UPDATE_DOWNGRADE) begin
+      if (holding[c].exists(line)) holding[c][line] = STATE_SHARED;
+      spoil_fills(c, line, 1);
+    end
+  endfunction
+
+  // Every cluster that holds the line of an ordered request must be snooped by its stop
+  function automatic void check_holders(mem_req_t word);
+    for (int c = 0; c < STOP_COUNT; c++) begin
+      if (c == int'(word.owner) || !holding[c].exists(word.request.line_addr)) continue;
+      holding_checks++;
+      if (!partial_in(word.response, c).snooped) begin
+        bench_fail($sformatf("cluster %0d holds line %h (%s) but stop %0d did not snoop cluster %0d's request txn %0d for it",
+                             c, word.request.line_addr, holding[c][word.request.line_addr].name(), c, word.owner, word.request.txn_id));
+      end
+    end
+  endfunction
+
+  // Deliver the fills that are due
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int c = 0; c < STOP_COUNT; c++) begin
+        for (int i = fills[c].size() - 1; i >= 0; i--) begin
+          if (fills[c][i].ordered && fills[c][i].due <= cycle) begin
+            if (!fills[c][i].spoiled || keep_spoiled_fills) begin
+              holding[c][fills[c][i].line] = asks_ownership(fills[c][i].kind) ? STATE_UNIQUE : STATE_SHARED;
+            end
+            fills[c].delete(i);
+          end
+        end
+      end
+    end
+  end
 
   // Memory side
   always @(posedge clk) begin
@@ -402,7 +511,10 @@ module hatysa_tb;
         ordered_seen++;
         ordered_by_owner[word.owner]++;
         response_of[word.owner][word.request.line_addr] = word.response;
+        word_cycle_of[word.owner][word.request.line_addr] = cycle;
+        check_holders(word);
         model.ordered_observed(word, cycle);
+        fill_ordered(int'(word.owner), word.request.txn_id);
       end
       if (mem_valid && !mem_ready) begin
         stall_cycles <= stall_cycles + 1;
@@ -557,6 +669,8 @@ module hatysa_tb;
       confirm_delay_min[c] = 2;
       confirm_delay_max[c] = 8;
       evict_lag[c] = 0;
+      fill_delay_min[c] = 1;
+      fill_delay_max[c] = 40;
     end
     mem_ready_percent = 100;
     mem_blocked = 0;
@@ -1731,6 +1845,580 @@ module hatysa_tb;
     check_counters("random", 0, 0);
   endtask
 
+  // Wait for a cycle number, just after its edge, so that the cluster drivers act at the next edge
+  task automatic at_cycle(input longint unsigned when);
+    while (cycle < when) @(posedge clk);
+    #0.1;
+  endtask
+
+  // Burst of evictions of lines that the stop never held; its update queue reaches its threshold and holds the ring
+  task automatic hold_burst(input int c, input int count, input int key);
+    for (int i = 0; i < count; i++) send_update(c, make_line(32'h00E0_0000 + 32'(key * 16 + i), 9'h1FE), UPDATE_EVICT);
+  endtask
+
+  // Case: own allocations two cycles apart into a set whose way 0 is free, with holds landing across them
+  task automatic run_alloc_window();
+    localparam int TRIES = 16;
+    line_t fill_lines [TRIES][WAY_COUNT];
+    line_t first [TRIES];
+    line_t second [TRIES];
+    logic [RESPONSE_WIDTH-1:0] response;
+    int victims = 0;
+    $display("alloc window: own requests two cycles apart into a set whose way 0 is free");
+    start_up();
+    for (int k = 0; k < TRIES; k++) begin
+      for (int t = 0; t < WAY_COUNT; t++) begin
+        fill_lines[k][t] = make_line(32'h0011_1000 + 32'(k * 16 + t), 9'h100 + 9'(2 * k));
+        send(0, fill_lines[k][t], REQ_READ_SHARED);
+      end
+    end
+    wait_idle(5000, "alloc window set-up");
+    for (int k = 0; k < TRIES; k++) send_update(0, fill_lines[k][0], UPDATE_EVICT);
+    wait_idle(5000, "way 0 eviction");
+
+    // Stream A, a spacer in the other bank, then B; stop 3's update queue holds the ring at a swept offset
+    for (int k = 0; k < TRIES; k++) begin
+      longint unsigned start;
+      int seen = back_inval_seen[0];
+      first[k] = make_line(32'h0011_2000 + 32'(k), 9'h100 + 9'(2 * k));
+      second[k] = make_line(32'h0011_3000 + 32'(k), 9'h100 + 9'(2 * k));
+      start = cycle + 4;
+      at_cycle(start);
+      send(0, first[k], REQ_READ_SHARED);
+      send(0, make_line(32'h0011_4000 + 32'(k), 9'h101 + 9'(2 * k)), REQ_READ_SHARED);
+      send(0, second[k], REQ_READ_SHARED);
+      if (k > 0) begin
+        at_cycle(start + longint'(k) - 1);
+        hold_burst(3, 6, k);
+      end
+      wait_idle(3000, $sformatf("alloc window try %0d", k));
+      if (back_inval_seen[0] != seen) victims++;
+      $display("  try %0d: hold burst %0d cycles after A, A and B at the memory side %0d cycles apart, %0d back-invalidates",
+               k, k - 1, word_cycle_of[0][second[k]] - word_cycle_of[0][first[k]], back_inval_seen[0] - seen);
+      if (back_inval_seen[0] - seen != 1) bench_fail($sformatf("try %0d: B into a set that A filled gave %0d back-invalidates, expected 1", k, back_inval_seen[0] - seen));
+    end
+
+    // Two older writes ahead of A in the same bank reach the pending-write threshold, so the ring holds
+    // with B between read and compare and A's write drains during the hold
+    $display("alloc window: two older allocations in the bank hold the ring behind A and B");
+    for (int k = 0; k < TRIES; k++) begin
+      for (int t = 1; t < WAY_COUNT; t++) send(0, make_line(32'h0011_5000 + 32'(k * 16 + t), 9'h140 + 9'(2 * k)), REQ_READ_SHARED);
+    end
+    wait_idle(5000, "self-held set-up");
+    for (int k = 0; k < TRIES; k++) begin
+      line_t a = make_line(32'h0011_6000 + 32'(k), 9'h140 + 9'(2 * k));
+      line_t b = make_line(32'h0011_7000 + 32'(k), 9'h140 + 9'(2 * k));
+      int seen = back_inval_seen[0];
+      send(0, make_line(32'h0011_8000 + 32'(k), 9'h180 + 9'(2 * k)), REQ_READ_SHARED);
+      send(0, make_line(32'h0011_9000 + 32'(k), 9'h1A0 + 9'(2 * k)), REQ_READ_SHARED);
+      send(0, a, REQ_READ_SHARED);
+      send(0, make_line(32'h0011_A000 + 32'(k), 9'h1C0 + 9'(2 * k)), REQ_READ_SHARED);
+      send(0, b, REQ_READ_SHARED);
+      wait_idle(3000, $sformatf("self-held try %0d", k));
+      $display("  try %0d: A and B at the memory side %0d cycles apart, %0d back-invalidates", k, word_cycle_of[0][b] - word_cycle_of[0][a], back_inval_seen[0] - seen);
+      if (back_inval_seen[0] - seen != 1) bench_fail($sformatf("self-held try %0d: B into a set that A filled gave %0d back-invalidates, expected 1", k, back_inval_seen[0] - seen));
+      send(1, a, REQ_READ_SHARED);
+      send(1, b, REQ_READ_SHARED);
+    end
+
+    // Read every A and B from another cluster; the model checks each against stop 0's filter
+    for (int k = 0; k < TRIES; k++) begin
+      send(1, first[k], REQ_READ_SHARED);
+      send(1, second[k], REQ_READ_SHARED);
+    end
+    wait_idle(5000, "alloc window read-back");
+    $display("  %0d tries, each victimized exactly once", victims);
+  endtask
+
+  // Case: confirmations wait behind an eviction stalled by lookups while the core asks for the line again
+  task automatic run_confirm_leak();
+    localparam int REPEATS = 20;
+    logic [31:0] value;
+    line_t sets [REPEATS][WAY_COUNT];
+    int seen_before;
+    longint unsigned start;
+    $display("confirm leak: back-invalidated lines asked for again while their confirmations wait behind a stalled eviction");
+    start_up();
+    for (int k = 0; k < REPEATS; k++) begin
+      for (int t = 0; t < WAY_COUNT; t++) begin
+        sets[k][t] = make_line(32'h0022_1000 + 32'(k * 16 + t), 9'h080 + 9'(2 * k));
+        send(0, sets[k][t], REQ_READ_SHARED);
+      end
+    end
+    wait_idle(5000, "confirm leak set-up");
+    confirm_delay_min[0] = 1000000;
+    confirm_delay_max[0] = 1000000;
+    for (int k = 0; k < REPEATS; k++) begin
+      line_t victim;
+      pending_update_t confirmation;
+      bit found = 0;
+      seen_before = back_inval_seen[0];
+      send(0, make_line(32'h0022_2000 + 32'(k), 9'h080 + 9'(2 * k)), REQ_READ_SHARED);
+      while (back_inval_seen[0] == seen_before) @(posedge clk);
+      victim = last_back_inval[0];
+      foreach (update_queue[0][i]) begin
+        if (!found && update_queue[0][i].update.kind == UPDATE_CONFIRM && update_queue[0][i].update.line_addr == victim) begin
+          confirmation = update_queue[0][i];
+          update_queue[0].delete(i);
+          found = 1;
+        end
+      end
+      if (!found) begin
+        bench_fail($sformatf("no confirmation waits for the back-invalidate of %h", victim));
+        break;
+      end
+
+      // Two evictions, or an eviction and one of the victim on odd tries, then the confirmation: the third
+      // entry holds the ring until the engine has read the first, and the line's allocation commits while the
+      // confirmation waits behind the second. The updates follow the request by a swept number of cycles.
+      wait_cycles(4);
+      start = cycle + 2;
+      at_cycle(start);
+      response_of[0].delete(victim);
+      send(0, victim, REQ_READ_SHARED);
+      at_cycle(start + 13 - longint'(k / 2));
+      send_update(0, make_line(32'h0022_3000 + 32'(k), 9'h0C0), UPDATE_EVICT);
+      send_update(0, (k % 2 == 1) ? victim : make_line(32'h0022_3100 + 32'(k), 9'h0C2), UPDATE_EVICT);
+      confirmation.not_before = cycle;
+      queue_update(0, confirmation);
+      while (!response_of[0].exists(victim) || updates_due(0) || upd_valid[0]) @(posedge clk);
+      $display("  try %0d: updates sent %0d cycles after the request for %h, confirmation accepted at cycle %0d, request at the memory side at %0d",
+               k, 13 - k / 2, victim, update_cycle_of[0][victim], word_cycle_of[0][victim]);
+
+      // Confirm the back-invalidate that the line's own request caused
+      foreach (update_queue[0][i]) if (update_queue[0][i].update.kind == UPDATE_CONFIRM) update_queue[0][i].not_before = cycle;
+      wait_idle(5000, $sformatf("confirm leak try %0d", k));
+    end
+    apb_read(ADDR_STATUS, value);
+    if (value[0]) bench_fail("the ring holds at idle after the confirm leak tries");
+    apb_read(stop_register(0, OFFSET_STOP_STATUS), value);
+    if (value[1]) bench_fail($sformatf("stop 0 requests a hold at idle after the confirm leak tries (STOP_STATUS %h)", value));
+
+    // Fourteen unconfirmed victims stay under the threshold only if no entry leaked; the fifteenth reaches it
+    for (int k = 0; k < 15; k++) begin
+      for (int t = 0; t < WAY_COUNT; t++) send(0, make_line(32'h0022_5000 + 32'(k * 16 + t), 9'h100 + 9'(2 * k)), REQ_READ_SHARED);
+    end
+    wait_idle(5000, "threshold set-up");
+    for (int k = 0; k < 15; k++) begin
+      int waited = 0;
+      seen_before = back_inval_seen[0];
+      send(0, make_line(32'h0022_4000 + 32'(k), 9'h100 + 9'(2 * k)), REQ_READ_SHARED);
+      while (back_inval_seen[0] == seen_before && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (back_inval_seen[0] == seen_before) bench_fail($sformatf("no back-invalidate for an allocation into full set %0d", k));
+      wait_cycles(8);
+      apb_read(stop_register(0, OFFSET_STOP_STATUS), value);
+      if (k == 13 && value[1]) bench_fail($sformatf("stop 0 requests a hold with 14 unconfirmed victims: victim entries leaked (STOP_STATUS %h)", value));
+      if (k == 14 && !value[1]) bench_fail($sformatf("stop 0 requests no hold with 15 unconfirmed victims (STOP_STATUS %h)", value));
+      if (k >= 13) $display("  %0d unconfirmed victims: hold request %0b", k + 1, value[1]);
+    end
+    confirm_delay_min[0] = 2;
+    confirm_delay_max[0] = 8;
+    foreach (update_queue[0][i]) update_queue[0][i].not_before = cycle;
+    wait_idle(5000, "confirm leak threshold");
+    apb_read(stop_register(0, OFFSET_STOP_STATUS), value);
+    if (value[1]) bench_fail($sformatf("stop 0 requests a hold after every victim was confirmed (STOP_STATUS %h)", value));
+  endtask
+
+  // Case: a back-invalidate overtakes the fill of its line
+  task automatic run_fill_overtake();
+    line_t lines [5];
+    logic [RESPONSE_WIDTH-1:0] response;
+    int spoiled_before;
+    int seen_before;
+    $display("fill overtake: cluster 0 reads five lines of one set before memory returns the first");
+    start_up();
+    for (int round = 0; round < 4; round++) begin
+      fill_delay_min[0] = 120;
+      fill_delay_max[0] = 120;
+      spoiled_before = spoiled_fills[0];
+      seen_before = back_inval_seen[0];
+      for (int t = 0; t < 5; t++) begin
+        lines[t] = make_line(32'h0033_1000 + 32'(round * 16 + t), 9'h0A0 + 9'(2 * round));
+        send(0, lines[t], (round % 2 == 0) ? REQ_READ_SHARED : REQ_READ_UNIQUE);
+      end
+      while (back_inval_seen[0] == seen_before) @(posedge clk);
+      $display("  round %0d: back-invalidate of %h at cycle %0d, %0d fills of cluster 0 outstanding, %0d met while outstanding",
+               round, last_back_inval[0], cycle, fills[0].size(), spoiled_fills[0] - spoiled_before);
+      if (spoiled_fills[0] - spoiled_before != 1) bench_fail($sformatf("round %0d: the back-invalidate met %0d outstanding fills, expected 1", round, spoiled_fills[0] - spoiled_before));
+      wait_cycles(200);
+      if (holding[0].exists(last_back_inval[0])) bench_fail($sformatf("cluster 0 kept %h, whose fill a back-invalidate met", last_back_inval[0]));
+
+      // Another cluster asks for ownership of every line; holders must be snooped
+      fill_delay_min[0] = 1;
+      fill_delay_max[0] = 40;
+      for (int t = 0; t < 5; t++) begin
+        response_of[1].delete(lines[t]);
+        send(1, lines[t], REQ_READ_UNIQUE);
+      end
+      wait_idle(5000, $sformatf("fill overtake round %0d", round));
+      for (int t = 0; t < 5; t++) begin
+        if (lines[t] != last_back_inval[0] && !partial_in(response_of[1][lines[t]], 0).snooped) bench_fail($sformatf("read unique of %h missed stop 0", lines[t]));
+      end
+    end
+    $display("  %0d holdings checks so far", holding_checks);
+  endtask
+
+  // Case: holds land while lookups of lines that cluster 1 holds are between read and compare
+  task automatic run_hold_capture();
+    localparam int TRIES = 14;
+    line_t held [2][TRIES][WAY_COUNT];
+    logic [RESPONSE_WIDTH-1:0] response;
+    $display("hold capture: cluster 0 reads two lines of stop 1's bank 0 back to back while the ring holds");
+    start_up();
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int k = 0; k < TRIES; k++) begin
+        for (int t = 0; t < WAY_COUNT; t++) begin
+          held[variant][k][t] = make_line(32'h0044_1000 + 32'(variant * 4096 + k * 16 + t), 9'h040 + 9'(2 * k));
+          send(1, held[variant][k][t], (t % 2 == 0) ? REQ_READ_UNIQUE : REQ_READ_SHARED);
+        end
+      end
+      wait_idle(5000, "hold capture set-up");
+      for (int k = 0; k < TRIES; k++) begin
+        longint unsigned start = cycle + 4;
+        int other = (k + 5) % TRIES;
+        at_cycle(start);
+        send(0, held[variant][k][0], REQ_READ_SHARED);
+        send(0, held[variant][other][1], REQ_READ_SHARED);
+        at_cycle(start + longint'(k));
+        if (variant == 0) begin
+          hold_burst(3, 6, k);
+        end else begin
+          // Cluster 1 drops lines of the same bank, two in the first lookup's set, so that the update engine reads and writes it during the hold
+          send_update(1, held[variant][k][2], UPDATE_EVICT);
+          send_update(1, held[variant][k][3], UPDATE_EVICT);
+          send_update(1, held[variant][(k + 3) % TRIES][2], UPDATE_EVICT);
+          send_update(1, held[variant][(k + 3) % TRIES][3], UPDATE_EVICT);
+          send_update(1, make_line(32'h0044_3000 + 32'(k), 9'h060), UPDATE_EVICT);
+          send_update(1, make_line(32'h0044_3100 + 32'(k), 9'h062), UPDATE_EVICT);
+        end
+        wait_idle(3000, $sformatf("hold capture variant %0d try %0d", variant, k));
+        response = response_of[0][held[variant][k][0]];
+        $display("  variant %0d try %0d: burst %0d cycles after the reads were sent, R1 and R2 at the memory side %0d cycles apart, stop 1 partials %b %b",
+                 variant, k, k, word_cycle_of[0][held[variant][other][1]] - word_cycle_of[0][held[variant][k][0]],
+                 partial_in(response, 1), partial_in(response_of[0][held[variant][other][1]], 1));
+        if (!partial_in(response, 1).snooped || !partial_in(response, 1).unique_hit) bench_fail($sformatf("variant %0d try %0d: R1 %h, held unique by cluster 1, gave stop 1 partial %b", variant, k, held[variant][k][0], partial_in(response, 1)));
+        if (!partial_in(response_of[0][held[variant][other][1]], 1).snooped) bench_fail($sformatf("variant %0d try %0d: R2 %h, held by cluster 1, missed stop 1", variant, k, held[variant][other][1]));
+        response_of[0].delete(held[variant][k][0]);
+        response_of[0].delete(held[variant][other][1]);
+      end
+    end
+    hold_capture_long();
+  endtask
+
+  // Long holds: stop 2's snoop queue is one snoop short of its threshold when cluster 0's reads start
+  task automatic hold_capture_long();
+    localparam int TRIES = 6;
+    line_t sink_lines [22];
+    line_t held [TRIES][WAY_COUNT];
+    line_t second [TRIES];
+    line_t trigger;
+    logic [RESPONSE_WIDTH-1:0] response;
+    $display("hold capture: stop 2's snoop queue holds the ring across the two lookups for 30 cycles");
+    for (int i = 0; i < 22; i++) begin
+      sink_lines[i] = make_line(32'h0044_5000 + 32'(i), 9'h181 + 9'(2 * i));
+      send(2, sink_lines[i], REQ_READ_SHARED);
+    end
+    trigger = make_line(32'h0044_5100, 9'h0F3);
+    send(2, trigger, REQ_READ_SHARED);
+    for (int k = 0; k < TRIES; k++) begin
+      for (int t = 0; t < WAY_COUNT; t++) begin
+        held[k][t] = make_line(32'h0044_6000 + 32'(k * 16 + t), 9'h0A0 + 9'(2 * k));
+        send(1, held[k][t], (t % 2 == 0) ? REQ_READ_UNIQUE : REQ_READ_SHARED);
+      end
+      second[k] = make_line(32'h0044_6800 + 32'(k), 9'h0C0 + 9'(2 * k));
+      send(1, second[k], REQ_READ_UNIQUE);
+    end
+    wait_idle(5000, "long hold set-up");
+    for (int k = 0; k < TRIES; k++) begin
+      snoop_blocked[2] = 1;
+      for (int i = 0; i < 22; i++) send(3, sink_lines[i], REQ_READ_SHARED);
+      while (request_queue[3].size() > 0 || req_valid[3]) @(posedge clk);
+      wait_cycles(40);
+
+      // The trigger's snoop reaches the threshold; spacers put R1 and R2 at different depths of the pipeline
+      response_of[0].delete(trigger);
+      send(0, trigger, REQ_READ_SHARED);
+      for (int g = 0; g < k % 3; g++) send(0, make_line(32'h0044_7000 + 32'(k * 4 + g), 9'h0F5), REQ_READ_SHARED);
+      send(0, held[k][0], REQ_READ_SHARED);
+      send(0, second[k], REQ_READ_SHARED);
+      wait_cycles(8 + k / 3);
+      send_update(1, held[k][2], UPDATE_EVICT);
+      send_update(1, held[k][3], UPDATE_EVICT);
+      wait_cycles(30);
+      snoop_blocked[2] = 0;
+      wait_idle(3000, $sformatf("long hold try %0d", k));
+      response = response_of[0][held[k][0]];
+      $display("  try %0d: %0d spacers, R1 at the memory side %0d cycles after the trigger, stop 1 partials %b %b", k, k % 3,
+               word_cycle_of[0][held[k][0]] - word_cycle_of[0][trigger], partial_in(response, 1), partial_in(response_of[0][second[k]], 1));
+      if (!partial_in(response, 1).snooped || !partial_in(response, 1).unique_hit) bench_fail($sformatf("long hold try %0d: R1 %h, held unique by cluster 1, gave stop 1 partial %b", k, held[k][0], partial_in(response, 1)));
+      if (!partial_in(response_of[0][second[k]], 1).snooped || !partial_in(response_of[0][second[k]], 1).unique_hit) bench_fail($sformatf("long hold try %0d: R2 %h, held unique by cluster 1, missed stop 1", k, second[k]));
+      response_of[0].delete(held[k][0]);
+      response_of[0].delete(second[k]);
+    end
+  endtask
+
+  // Case: an own allocation takes the way of a line whose eviction has read the set and not yet written it
+  task automatic run_evict_race();
+    localparam int TRIES = 16;
+    line_t lines [TRIES][WAY_COUNT];
+    line_t newer [TRIES];
+    line_t evicted [TRIES];
+    int pointer = 2;
+    int raced = 0;
+    $display("evict race: cluster 2 evicts the line under the pointer and allocates into its full set");
+    start_up();
+
+    // Move bank 1's pointer to way 2 with two victims in another set
+    for (int t = 0; t < WAY_COUNT + 2; t++) send(2, make_line(32'h0055_0F00 + 32'(t), 9'h0E1), REQ_READ_SHARED);
+    for (int k = 0; k < TRIES; k++) begin
+      for (int t = 0; t < WAY_COUNT; t++) begin
+        lines[k][t] = make_line(32'h0055_1000 + 32'(k * 16 + t), 9'h021 + 9'(2 * k));
+        send(2, lines[k][t], REQ_READ_UNIQUE);
+      end
+    end
+    wait_idle(5000, "evict race set-up");
+    for (int k = 0; k < TRIES; k++) begin
+      longint unsigned start = cycle + 4;
+      int seen = back_inval_seen[2];
+      evicted[k] = lines[k][pointer];
+      newer[k] = make_line(32'h0055_2000 + 32'(k), 9'h021 + 9'(2 * k));
+      at_cycle(start);
+      send(2, newer[k], REQ_READ_UNIQUE);
+      at_cycle(start + longint'(k));
+      send_update(2, evicted[k], UPDATE_EVICT);
+      wait_idle(3000, $sformatf("evict race try %0d", k));
+      if (back_inval_seen[2] != seen) begin
+        if (last_back_inval[2] != evicted[k]) bench_fail($sformatf("try %0d: back-invalidate of %h, expected the line under the pointer %h", k, last_back_inval[2], evicted[k]));
+        pointer = (pointer + 1) % WAY_COUNT;
+        raced++;
+      end
+      $display("  try %0d: eviction %0d cycles after the request, request at the memory side at cycle %0d, eviction accepted at %0d, %0d back-invalidates",
+               k, k, word_cycle_of[2][newer[k]], update_cycle_of[2][evicted[k]], back_inval_seen[2] - seen);
+    end
+
+    // Another cluster asks for ownership of each new line, which stop 2 must snoop
+    for (int k = 0; k < TRIES; k++) begin
+      response_of[3].delete(newer[k]);
+      send(3, newer[k], REQ_READ_UNIQUE);
+    end
+    wait_idle(5000, "evict race read-back");
+    for (int k = 0; k < TRIES; k++) begin
+      if (!partial_in(response_of[3][newer[k]], 2).snooped) bench_fail($sformatf("try %0d: read unique of %h after cluster 2 allocated it missed stop 2", k, newer[k]));
+    end
+    $display("  %0d of %0d tries victimized the evicted line", raced, TRIES);
+  endtask
+
+  // Victim-buffer entries: a unique victim looked up right behind its allocation, and the last entry
+  task automatic run_victim_entries();
+    logic [RESPONSE_WIDTH-1:0] response;
+    logic [31:0] value;
+    line_t lines [8][WAY_COUNT];
+    line_t victim;
+    line_t last_entry_line;
+    int pointer = 0;
+    int behind = 0;
+    int beside = 0;
+    longint gap;
+    $display("victim entries: another cluster reads a unique victim in the lookup behind its allocation");
+    start_up();
+    for (int k = 0; k < 8; k++) begin
+      for (int t = 0; t < WAY_COUNT; t++) begin
+        lines[k][t] = make_line(32'h0066_1000 + 32'(k * 16 + t), 9'h0C0 + 9'(2 * k));
+        send(0, lines[k][t], REQ_READ_UNIQUE);
+      end
+    end
+    wait_idle(5000, "victim entries set-up");
+    confirm_delay_min[0] = 150;
+    confirm_delay_max[0] = 150;
+
+    // Cluster 1 fills one of the slots behind cluster 0's
+    for (int k = 0; k < 8; k++) begin
+      longint unsigned start = cycle + 4;
+      victim = lines[k][pointer];
+      at_cycle(start);
+      send(0, make_line(32'h0066_2000 + 32'(k), 9'h0C0 + 9'(2 * k)), REQ_READ_UNIQUE);
+      at_cycle(start + longint'(k / 2) + 1);
+      response_of[1].delete(victim);
+      if (k % 2 == 1) send(1, make_line(32'h0066_5000 + 32'(k), 9'h0C1 + 9'(2 * k)), REQ_READ_SHARED);
+      send(1, victim, REQ_READ_SHARED);
+      wait_idle(3000, $sformatf("victim entries try %0d", k));
+      pointer = (pointer + 1) % WAY_COUNT;
+      response = response_of[1][victim];
+      gap = word_cycle_of[1][victim] - word_cycle_of[0][make_line(32'h0066_2000 + 32'(k), 9'h0C0 + 9'(2 * k))];
+      if (gap == 1) beside++;
+      if (gap == 2) behind++;
+      $display("  try %0d: victim %h, cluster 1's read %0d cycles after cluster 0's request at the memory side, stop 0 partial %b",
+               k, victim, gap, partial_in(response, 0));
+      if (!partial_in(response, 0).snooped || !partial_in(response, 0).unique_hit) bench_fail($sformatf("try %0d: read of unique victim %h gave stop 0 partial %b, expected a unique hit", k, victim, partial_in(response, 0)));
+    end
+
+    // The read two slots behind the allocation meets the victim as it enters the buffer
+    if (behind == 0 || beside == 0) bench_fail($sformatf("reads of a victim ordered one and two cycles after its allocation: %0d and %0d, expected some of each", beside, behind));
+    confirm_delay_min[0] = 2;
+    confirm_delay_max[0] = 8;
+
+    // Fill all sixteen entries, free two others, and read the line in the last entry
+    $display("victim entries: the sixteenth entry is looked up while it waits for its confirmation");
+    for (int k = 0; k < 16; k++) begin
+      for (int t = 0; t < WAY_COUNT; t++) send(0, make_line(32'h0066_3000 + 32'(k * 16 + t), 9'h0E0 + 9'(k)), REQ_READ_SHARED);
+    end
+    wait_idle(5000, "sixteen sets");
+    confirm_delay_min[0] = 1000000;
+    confirm_delay_max[0] = 1000000;
+    for (int k = 0; k < 16; k++) send(0, make_line(32'h0066_4000 + 32'(k), 9'h0E0 + 9'(k)), REQ_READ_SHARED);
+    while (request_queue[0].size() > 0 || req_valid[0]) @(posedge clk);
+    wait_cycles(100);
+    apb_read(stop_register(0, OFFSET_STOP_STATUS), value);
+    $display("  STOP_STATUS 0 %h with sixteen unconfirmed victims", value);
+    last_entry_line = '0;
+    foreach (update_queue[0][i]) begin
+      if (update_queue[0][i].update.kind == UPDATE_CONFIRM && update_queue[0][i].update.victim_index == 4'd15) last_entry_line = update_queue[0][i].update.line_addr;
+    end
+    foreach (update_queue[0][i]) begin
+      if (update_queue[0][i].update.kind == UPDATE_CONFIRM && update_queue[0][i].update.victim_index inside {4'd0, 4'd1}) update_queue[0][i].not_before = cycle;
+    end
+    wait_cycles(60);
+    response_of[2].delete(last_entry_line);
+    send(2, last_entry_line, REQ_READ_SHARED);
+    wait_response(2, last_entry_line, 3000, response);
+    $display("  line %h in entry 15: stop 0 partial %b", last_entry_line, partial_in(response, 0));
+    if (!partial_in(response, 0).snooped) bench_fail($sformatf("read of %h, back-invalidated into victim entry 15 and not confirmed, missed stop 0", last_entry_line));
+    foreach (update_queue[0][i]) update_queue[0][i].not_before = cycle;
+    confirm_delay_min[0] = 2;
+    confirm_delay_max[0] = 8;
+    wait_idle(10000, "victim entries");
+  endtask
+
+  // Every case of the review in one run, each from its own reset, asserted away from a clock edge
+  task automatic run_review();
+    run_alloc_window();
+    #0.3;
+    run_confirm_leak();
+    #0.3;
+    run_fill_overtake();
+    #0.3;
+    run_hold_capture();
+    #0.3;
+    run_evict_race();
+    #0.3;
+    run_victim_entries();
+  endtask
+
+  // Run each test in a process of its own, started by its number, so that the simulator compiles the tests apart
+  // rather than as one routine of many megabytes
+  int current_test = -1;
+
+  initial forever begin
+    wait (current_test == 0);
+    run_workload();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 1);
+    run_stall();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 2);
+    run_bank_budget();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 3);
+    run_share();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 4);
+    run_core_reset();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 5);
+    run_apb_reset();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 6);
+    run_victim();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 7);
+    run_hold();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 8);
+    run_registers();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 9);
+    run_random();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 10);
+    run_cancel();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 11);
+    run_alloc_window();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 12);
+    run_confirm_leak();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 13);
+    run_fill_overtake();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 14);
+    run_hold_capture();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 15);
+    run_evict_race();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 16);
+    run_victim_entries();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 17);
+    run_review();
+    current_test = -1;
+  end
+
   // Watchdog
   initial begin
     #80000;
@@ -1775,24 +2463,53 @@ module hatysa_tb;
     tag_salt = $urandom;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("trace=%h", model.trace_line)) model.tracing = 1;
+    if ($test$plusargs("keep_fill")) keep_spoiled_fills = 1;
 
-    case (test_name)
-      "workload": run_workload();
-      "stall": run_stall();
-      "bank_budget": run_bank_budget();
-      "share": run_share();
-      "core_reset": run_core_reset();
-      "apb_reset": run_apb_reset();
-      "victim": run_victim();
-      "hold": run_hold();
-      "registers": run_registers();
-      "random": run_random();
-      "cancel": run_cancel();
-      default: bench_fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run each test of a comma-separated list, each from its own reset
+    begin
+      string tests [$];
+      int from = 0;
+      int test_number;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (tests[t]) begin
+        if (t > 0) #0.3;
+        test_number = -1;
+        case (tests[t])
+          "workload": test_number = 0;
+          "stall": test_number = 1;
+          "bank_budget": test_number = 2;
+          "share": test_number = 3;
+          "core_reset": test_number = 4;
+          "apb_reset": test_number = 5;
+          "victim": test_number = 6;
+          "hold": test_number = 7;
+          "registers": test_number = 8;
+          "random": test_number = 9;
+          "cancel": test_number = 10;
+          "alloc_window": test_number = 11;
+          "confirm_leak": test_number = 12;
+          "fill_overtake": test_number = 13;
+          "hold_capture": test_number = 14;
+          "evict_race": test_number = 15;
+          "victim_entries": test_number = 16;
+          "review": test_number = 17;
+          default: bench_fail($sformatf("unknown test %s", tests[t]));
+        endcase
+        if (test_number >= 0) begin
+          current_test = test_number;
+          wait (current_test < 0);
+        end
+      end
+    end
 
     // Finish with everything accounted for
     void'(model.loose_ends(1));
+    $display("  %0d holdings checks, %0d %0d %0d %0d fills used once", holding_checks, spoiled_fills[0], spoiled_fills[1], spoiled_fills[2], spoiled_fills[3]);
     $display("FIGURE cycles %0d", cycle);
     $display("%s: %0d ordered, %0d ambiguous lookups, %0d model errors, %0d bench errors",
              test_name, model.ordered_count, model.ambiguous_count, model.errors, bench_errors);
