@@ -164,7 +164,7 @@ early-hatysa: $(HATYSA_CI_NETLIST)
 
 # Testbench, coverage and mutants of one level, each in its own report folder
 SIGNOFF_JOBS ?= 4
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: bench-ring_stop bench-hatysa
 bench-ring_stop bench-hatysa: bench-%:
 	signoff run signoff/$*.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$*.bench

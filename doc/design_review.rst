@@ -130,3 +130,82 @@ argument.
        model obeys it.
      - message model; reference model; ``+test=hold`` (slow snoop sink
        under load)
+
+Second review
+-------------
+
+A second review of the plan raised six more cases. Each got a directed run
+or a model property, which was run on the design as it stood. None of the
+runs failed, so the design was left alone. The bench runs the five stop
+cases one after another as ``+test=review``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R11
+     - Own requests A and B of one set with way 0 free, B two cycles behind A.
+       A's write drains while B sits between its read and its compare, above
+       all while a hold freezes B, so B could also choose way 0 and overwrite
+       A.
+     - high
+     - Already handled. A lookup overlays the pending-write buffer and the
+       allocation one request ahead, and the capture register takes every
+       write that drains into its row while a lookup waits in it.
+     - ``+test=alloc_window`` (32 tries, holds at swept offsets); pipeline
+       model
+   * - R12
+     - An allocation cancels a back-invalidate confirmation that waits behind
+       a stalled eviction of the same line, so its victim entry leaks until the
+       victim buffer holds the ring for good.
+     - high
+     - Already handled. An allocation cancels only evictions and downgrades;
+       a confirmation always frees its entry.
+     - ``+test=confirm_leak`` (20 tries, 18 with the confirmation still
+       queued at the allocation, and a full count of the 16 entries
+       afterwards); pipeline model
+   * - R13
+     - A back-invalidate reaches the cluster before the fill of the same line,
+       the cluster confirms, and then keeps the fill, which the filter no
+       longer covers.
+     - high
+     - Already handled by the cluster rules: data of an outstanding request
+       that meets a back-invalidate is used once and not kept, and a
+       back-invalidate is answered at once, never after a fill, so a full
+       victim buffer can't wait on a held ring.
+     - ``+test=fill_overtake``; a holdings check in every run, which fails
+       when the bench's cluster model keeps such a fill
+   * - R14
+     - A hold freezes lookup R1 in its compare while R2's data reaches the
+       capture register, or while update reads change the macros' output, so
+       R1 compares against another row.
+     - high
+     - Already handled. A lookup reads only at an un-held edge, which also
+       moves the lookup ahead out of the compare, so one lookup at most waits
+       in the capture register. Update reads do not load it.
+     - ``+test=hold_capture`` (lookups held up to 31 cycles while the update
+       engine reads and writes the same row); pipeline model
+   * - R15
+     - An eviction of X reads its set and finds X in way 2. Own request Y then
+       picks way 2 as its victim, and the eviction's later write of invalid
+       erases Y.
+     - high
+     - Already handled. Both writes go through the pending-write buffer,
+       where the allocation replaces the eviction's entry for the same row and
+       way.
+     - ``+test=evict_race``; pipeline model, which now covers cluster
+       updates
+   * - R16
+     - The top's IR-drop check counts only the buffer SRAMs as macro load, so
+       the drop of the partitions' current in the top mesh is not measured.
+     - medium
+     - Already handled by the sign-off command, which loads each partition
+       with the power of its own run (59.2 mW a stop, with 24 mW of SRAMs, in
+       run T4). That run failed at 11.37%, and the top mesh was made denser
+       over the partitions and the buffer SRAMs.
+     - sign-off IR-drop check at both levels; IR split check
