@@ -136,8 +136,8 @@ Second review
 
 A second review of the plan raised six more cases. Each got a directed run
 or a model property, which was run on the design as it stood. None of the
-runs failed, so the design was left alone. The bench runs the five stop
-cases one after another as ``+test=review``.
+runs failed, so the design was left alone. The bench's list runs the stop
+cases one after another behind ``+test=apb_reset``.
 
 .. list-table::
    :header-rows: 1

@@ -2292,19 +2292,263 @@ module hatysa_tb;
     wait_idle(10000, "victim entries");
   endtask
 
-  // Every case of the review in one run, each from its own reset, asserted away from a clock edge
-  task automatic run_review();
-    run_alloc_window();
-    #0.3;
-    run_confirm_leak();
-    #0.3;
-    run_fill_overtake();
-    #0.3;
-    run_hold_capture();
-    #0.3;
-    run_evict_race();
-    #0.3;
-    run_victim_entries();
+  // Take a victim's confirmation out of the cluster's queue, to be sent later
+  function automatic bit take_confirmation(input int c, input line_t victim, output pending_update_t confirmation);
+    foreach (update_queue[c][i]) begin
+      if (update_queue[c][i].update.kind == UPDATE_CONFIRM && update_queue[c][i].update.line_addr == victim) begin
+        confirmation = update_queue[c][i];
+        update_queue[c].delete(i);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Send confirmations that were held back, all due at once
+  task automatic send_confirmations(input int c, input pending_update_t confirmations [$]);
+    foreach (confirmations[i]) begin
+      confirmations[i].not_before = cycle;
+      queue_update(c, confirmations[i]);
+    end
+  endtask
+
+  // Wait for a number of back-invalidates taken by a cluster
+  task automatic wait_back_invals(input int c, input int seen_before, input int count, output bit seen);
+    int waited = 0;
+    while (back_inval_seen[c] - seen_before < count && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    seen = (back_inval_seen[c] - seen_before >= count);
+  endtask
+
+  // Case: the update engine reads a set for an eviction in the cycle in which the own allocation that
+  // victimizes the evicted line is decided, so that its compare must find the allocation in the pending-write buffer
+  task automatic run_evict_pending();
+    // From an idle ring, an eviction sent 10 cycles after the request is read in the allocation's decision cycle
+    localparam int OFFSETS = 3;
+    localparam int FIRST_OFFSET = 9;
+    localparam int TRIES = OFFSETS * WAY_COUNT;
+    line_t lines [BANK_COUNT][TRIES][WAY_COUNT];
+    line_t newer [BANK_COUNT][TRIES];
+    int pointer [BANK_COUNT];
+    $display("evict pending: cluster 0 evicts the line under the pointer while its allocation into the full set is decided");
+    start_up();
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int k = 0; k < TRIES; k++) begin
+        for (int t = 0; t < WAY_COUNT; t++) begin
+          lines[b][k][t] = make_line(32'h0077_1000 + 32'(b * 4096 + k * 16 + t), 9'h040 + 9'(2 * k + b));
+          send(0, lines[b][k][t], REQ_READ_SHARED);
+        end
+      end
+    end
+    wait_idle(5000, "evict pending set-up");
+    pointer = '{0, 0};
+
+    // Sweep the eviction across the allocation's decision, each offset once for every way of the pointer
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int k = 0; k < TRIES; k++) begin
+        int offset = FIRST_OFFSET + k / WAY_COUNT;
+        int way = pointer[b];
+        int waited = 0;
+        int seen_before = back_inval_seen[0];
+        line_t evicted = lines[b][k][way];
+        longint unsigned start = cycle + 4;
+        newer[b][k] = make_line(32'h0077_2000 + 32'(b * 4096 + k), 9'h040 + 9'(2 * k + b));
+        at_cycle(start);
+        send(0, newer[b][k], REQ_READ_SHARED);
+        at_cycle(start + longint'(offset));
+        send_update(0, evicted, UPDATE_EVICT);
+        while ((!response_of[0].exists(newer[b][k]) || update_queue[0].size() > 0 || upd_valid[0]) && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_cycles(20);
+        $display("  bank %0d try %0d: eviction of way %0d sent %0d cycles after the request, request at the memory side at cycle %0d, %0d back-invalidates",
+                 b, k, way, offset, word_cycle_of[0][newer[b][k]], back_inval_seen[0] - seen_before);
+        if (back_inval_seen[0] == seen_before) begin
+          bench_fail($sformatf("bank %0d try %0d: the eviction of %h was applied before the allocation of %h, so the sweep misses the decision cycle", b, k, evicted, newer[b][k]));
+        end else begin
+          if (last_back_inval[0] != evicted) bench_fail($sformatf("bank %0d try %0d: back-invalidate of %h, expected the line under the pointer %h", b, k, last_back_inval[0], evicted));
+          pointer[b] = (pointer[b] + 1) % WAY_COUNT;
+        end
+      end
+    end
+
+    // Cluster 1 asks for ownership of every new line, which stop 0 must snoop
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int k = 0; k < TRIES; k++) begin
+        response_of[1].delete(newer[b][k]);
+        send(1, newer[b][k], REQ_READ_UNIQUE);
+      end
+    end
+    wait_idle(5000, "evict pending read-back");
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      for (int k = 0; k < TRIES; k++) begin
+        if (!response_of[1].exists(newer[b][k]) || !partial_in(response_of[1][newer[b][k]], 0).snooped) begin
+          bench_fail($sformatf("bank %0d try %0d: read unique of %h missed stop 0, whose eviction of way %0d met the allocation (offset %0d)",
+                               b, k, newer[b][k], k % WAY_COUNT, FIRST_OFFSET + k / WAY_COUNT));
+        end
+      end
+    end
+  endtask
+
+  // Case: cluster 1 reads a unique victim two slots behind its allocation, once in each of victim entries 0 to 14
+  task automatic run_victim_unique();
+    localparam int ENTRIES = 15;
+    line_t lines [ENTRIES][WAY_COUNT];
+    pending_update_t waiting [$];
+    int pointer [BANK_COUNT];
+    logic [RESPONSE_WIDTH-1:0] response;
+    $display("victim unique: cluster 1 reads each unique victim two slots behind its allocation while the victim entries fill");
+    start_up();
+    for (int k = 0; k < ENTRIES; k++) begin
+      for (int t = 0; t < WAY_COUNT; t++) begin
+        lines[k][t] = make_line(32'h0078_1000 + 32'(k * 16 + t), 9'h060 + 9'(k));
+        send(0, lines[k][t], REQ_READ_UNIQUE);
+      end
+    end
+    wait_idle(5000, "victim unique set-up");
+    pointer = '{0, 0};
+    confirm_delay_min[0] = 1000000;
+    confirm_delay_max[0] = 1000000;
+
+    // Keep every confirmation back, so that each victim takes the next entry. The fifteenth reaches the
+    // hold threshold, and the confirmation of entry 0 then lets the ring run again.
+    for (int k = 0; k < ENTRIES; k++) begin
+      int bank = int'(line_bank(lines[k][0]));
+      int seen_before = back_inval_seen[0];
+      line_t victim = lines[k][pointer[bank]];
+      line_t line = make_line(32'h0078_2000 + 32'(k), 9'h060 + 9'(k));
+      pending_update_t confirmation;
+      longint gap;
+      bit seen;
+      at_cycle(cycle + 4);
+      send(0, line, REQ_READ_UNIQUE);
+
+      // Send the read one cycle later, which puts it two slots behind on the ring
+      @(posedge clk);
+      #0.1;
+      response_of[1].delete(victim);
+      send(1, victim, REQ_READ_SHARED);
+      wait_back_invals(0, seen_before, 1, seen);
+      if (!seen) begin
+        bench_fail($sformatf("try %0d: no back-invalidate for the allocation of %h into a full set", k, line));
+        break;
+      end
+      pointer[bank] = (pointer[bank] + 1) % WAY_COUNT;
+      if (last_back_inval[0] != victim) bench_fail($sformatf("try %0d: back-invalidate of %h, expected the line under the pointer %h", k, last_back_inval[0], victim));
+      if (!take_confirmation(0, last_back_inval[0], confirmation)) begin
+        bench_fail($sformatf("try %0d: no confirmation waits for the back-invalidate of %h", k, last_back_inval[0]));
+        break;
+      end
+      if (confirmation.update.victim_index != 4'(k)) bench_fail($sformatf("try %0d: victim %h took entry %0d, expected %0d", k, victim, confirmation.update.victim_index, k));
+      waiting.push_back(confirmation);
+      if (k == ENTRIES - 1) begin
+        send_confirmations(0, waiting[0:0]);
+        void'(waiting.pop_front());
+      end
+      wait_response(1, victim, 2000, response);
+      gap = longint'(word_cycle_of[1][victim]) - longint'(word_cycle_of[0][line]);
+      $display("  try %0d: victim %h in entry %0d, cluster 1's read %0d cycles after the allocation at the memory side, stop 0 partial %b",
+               k, victim, confirmation.update.victim_index, gap, partial_in(response, 0));
+      if (gap != 2) bench_fail($sformatf("try %0d: cluster 1's read reached the memory side %0d cycles after the allocation, expected 2", k, gap));
+      if (!partial_in(response, 0).snooped || !partial_in(response, 0).unique_hit) begin
+        bench_fail($sformatf("try %0d: read of unique victim %h in entry %0d, two slots behind its allocation, gave stop 0 partial %b", k, victim, k, partial_in(response, 0)));
+      end
+    end
+    send_confirmations(0, waiting);
+    confirm_delay_min[0] = 2;
+    confirm_delay_max[0] = 8;
+    wait_idle(5000, "victim unique");
+  endtask
+
+  // Case: every victim entry keeps its line covered until its confirmation, the last two filled as the ring hold rises
+  task automatic run_victim_lines();
+    localparam int ENTRIES = 16;
+    localparam int RUNNING = 14;
+    line_t victims [ENTRIES];
+    bit named [ENTRIES];
+    pending_update_t waiting [$];
+    pending_update_t first_two [$];
+    logic [RESPONSE_WIDTH-1:0] response;
+    bit seen;
+    int seen_before;
+    $display("victim lines: other clusters read every line that waits in stop 0's victim buffer");
+    start_up();
+    for (int k = 0; k < ENTRIES; k++) begin
+      named[k] = 0;
+      for (int t = 0; t < WAY_COUNT; t++) send(0, make_line(32'h0079_1000 + 32'(k * 16 + t), 9'h140 + 9'(k)), REQ_READ_SHARED);
+    end
+    wait_idle(5000, "victim lines set-up");
+    confirm_delay_min[0] = 1000000;
+    confirm_delay_max[0] = 1000000;
+
+    // Fill entries 0 to 13 one victim at a time, with the ring running
+    for (int k = 0; k < RUNNING; k++) begin
+      pending_update_t confirmation;
+      seen_before = back_inval_seen[0];
+      send(0, make_line(32'h0079_2000 + 32'(k), 9'h140 + 9'(k)), REQ_READ_SHARED);
+      wait_back_invals(0, seen_before, 1, seen);
+      if (!seen || !take_confirmation(0, last_back_inval[0], confirmation)) begin
+        bench_fail($sformatf("no back-invalidate with its confirmation for the allocation into full set %0d", k));
+        break;
+      end
+      if (confirmation.update.victim_index != 4'(k)) bench_fail($sformatf("victim %h took entry %0d, expected %0d", last_back_inval[0], confirmation.update.victim_index, k));
+      victims[k] = last_back_inval[0];
+      named[k] = 1;
+      waiting.push_back(confirmation);
+    end
+
+    // Read the fourteen lines from cluster 1
+    for (int k = 0; k < RUNNING; k++) begin
+      response_of[1].delete(victims[k]);
+      send(1, victims[k], REQ_READ_SHARED);
+    end
+    for (int k = 0; k < RUNNING; k++) begin
+      wait_response(1, victims[k], 2000, response);
+      $display("  entry %0d: line %h, stop 0 partial %b", k, victims[k], partial_in(response, 0));
+      if (!partial_in(response, 0).snooped) bench_fail($sformatf("read of %h, back-invalidated into victim entry %0d and not confirmed, missed stop 0", victims[k], k));
+    end
+
+    // Fill entries 14 and 15 back to back, then confirm entries 0 and 1 so that the ring runs again
+    seen_before = back_inval_seen[0];
+    send(0, make_line(32'h0079_2000 + 32'(RUNNING), 9'h140 + 9'(RUNNING)), REQ_READ_SHARED);
+    send(0, make_line(32'h0079_2000 + 32'(RUNNING + 1), 9'h140 + 9'(RUNNING + 1)), REQ_READ_SHARED);
+    wait_back_invals(0, seen_before, 2, seen);
+    if (!seen) bench_fail($sformatf("%0d back-invalidates for two allocations into full sets as the victim buffer fills", back_inval_seen[0] - seen_before));
+    for (int i = update_queue[0].size() - 1; i >= 0; i--) begin
+      if (update_queue[0][i].update.kind == UPDATE_CONFIRM) begin
+        victims[update_queue[0][i].update.victim_index] = update_queue[0][i].update.line_addr;
+        named[update_queue[0][i].update.victim_index] = 1;
+        waiting.push_back(update_queue[0][i]);
+        update_queue[0].delete(i);
+      end
+    end
+    for (int i = waiting.size() - 1; i >= 0; i--) begin
+      if (waiting[i].update.victim_index < 2) begin
+        first_two.push_back(waiting[i]);
+        waiting.delete(i);
+      end
+    end
+    send_confirmations(0, first_two);
+
+    // Read the lines of the last two entries from cluster 2
+    for (int k = RUNNING; k < ENTRIES; k++) begin
+      if (!named[k]) begin
+        bench_fail($sformatf("no back-invalidate named victim entry %0d", k));
+        continue;
+      end
+      response_of[2].delete(victims[k]);
+      send(2, victims[k], REQ_READ_SHARED);
+      wait_response(2, victims[k], 2000, response);
+      $display("  entry %0d: line %h, stop 0 partial %b", k, victims[k], partial_in(response, 0));
+      if (!partial_in(response, 0).snooped) bench_fail($sformatf("read of %h, back-invalidated into victim entry %0d and not confirmed, missed stop 0", victims[k], k));
+    end
+    send_confirmations(0, waiting);
+    confirm_delay_min[0] = 2;
+    confirm_delay_max[0] = 8;
+    wait_idle(5000, "victim lines");
   endtask
 
   // Run each test in a process of its own, started by its number, so that the simulator compiles the tests apart
@@ -2415,7 +2659,19 @@ module hatysa_tb;
 
   initial forever begin
     wait (current_test == 17);
-    run_review();
+    run_evict_pending();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 18);
+    run_victim_unique();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 19);
+    run_victim_lines();
     current_test = -1;
   end
 
@@ -2497,7 +2753,9 @@ module hatysa_tb;
           "hold_capture": test_number = 14;
           "evict_race": test_number = 15;
           "victim_entries": test_number = 16;
-          "review": test_number = 17;
+          "evict_pending": test_number = 17;
+          "victim_unique": test_number = 18;
+          "victim_lines": test_number = 19;
           default: bench_fail($sformatf("unknown test %s", tests[t]));
         endcase
         if (test_number >= 0) begin
