@@ -333,6 +333,10 @@ A cluster must:
 * send no request for a line while an eviction or downgrade of that line is
   still waiting for ``clusterN_upd_ready``, because only updates already
   accepted are cancelled by the allocation;
+* send no eviction or downgrade of a line while its own request for that line
+  is outstanding, and drop or downgrade the line only once the request has
+  completed, because an update accepted after the allocation may be applied
+  over it and leave the line that the request brings in uncovered;
 * answer every snoop at once from its current state. A snoop can arrive before
   the data of the cluster's own request for the same line. If a back-invalidate,
   a snoop that asks for ownership, or any snoop while the own request asks for
