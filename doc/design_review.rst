@@ -7,8 +7,9 @@ plan, with no requirement eased.
 The area, pin, port-budget and IR-drop budgets were recomputed and held.
 
 The protocol models are run with ``make model``: the message model
-(``model/ring_messages.m``) and the stop pipeline model
-(``model/stop_pipeline.m``). Testbench runs are named by their ``+test=``
+(``model/ring_messages.m``), the stop pipeline model
+(``model/stop_pipeline.m``) and the filter update model
+(``model/stop_updates.m``). Testbench runs are named by their ``+test=``
 argument.
 
 .. list-table::
@@ -168,7 +169,7 @@ cases one after another behind ``+test=apb_reset``.
        a confirmation always frees its entry.
      - ``+test=confirm_leak`` (20 tries, 18 with the confirmation still
        queued at the allocation, and a full count of the 16 entries
-       afterwards); pipeline model
+       afterwards); pipeline and update models
    * - R13
      - A back-invalidate reaches the cluster before the fill of the same line,
        the cluster confirms, and then keeps the fill, which the filter no
@@ -189,17 +190,19 @@ cases one after another behind ``+test=apb_reset``.
        moves the lookup ahead out of the compare, so one lookup at most waits
        in the capture register. Update reads do not load it.
      - ``+test=hold_capture`` (lookups held up to 31 cycles while the update
-       engine reads and writes the same row); pipeline model
+       engine reads and writes the same row); pipeline and update models
    * - R15
      - An eviction of X reads its set and finds X in way 2. Own request Y then
        picks way 2 as its victim, and the eviction's later write of invalid
        erases Y.
      - high
-     - Already handled. Both writes go through the pending-write buffer,
-       where the allocation replaces the eviction's entry for the same row and
+     - Already handled. The eviction's compare overlays the pending writes
+       and the allocation in the decision stage, and the update engine drops
+       its write when the decision stage takes the same way. A pending
+       eviction entry is replaced by a later allocation of the same row and
        way.
-     - ``+test=evict_race``; pipeline model, which now covers cluster
-       updates
+     - ``+test=evict_race``, ``+test=evict_pending``; update model, whose
+       property fails in 8 cycles when the engine keeps its write
    * - R16
      - The top's IR-drop check counts only the buffer SRAMs as macro load, so
        the drop of the partitions' current in the top mesh is not measured.

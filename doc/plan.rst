@@ -221,7 +221,7 @@ request ahead.
 When the ring hold stops the pipeline between the read and the compare, the
 data must not be taken from the SRAM later, because the macro's output is only
 valid in the cycle after a read. The capture register therefore loads
-``rd_out`` at the edge after each read, held or not, and from then on takes
+``rd_out`` at the edge after each lookup read, held or not, and from then on takes
 each write that drains into the same bank and row. A lookup frozen by the hold
 compares against the capture register, the pending-write buffer and the victim
 buffer as they are when it resumes, and thus sees all filter writes made after its
@@ -1150,42 +1150,96 @@ the clock.
 Protocol models
 ---------------
 
-The ring protocol and the stop's lookup pipeline are checked with two Murphi
-models. You run both with ``make model``, which
+The ring protocol, the stop's lookup pipeline and its filter updates are
+checked with three Murphi models. You run all three with ``make model``, which
 generates each verifier with rumur, compiles it with ``-O2 -mcx16`` and fails
-if either reports an error. It runs outside CI.
+if any of them reports an error. It runs outside CI. Each model's header says
+what it leaves out to finish within five minutes.
 
 .. list-table::
    :header-rows: 1
 
    * - Model
-     - Size checked
-     - Properties
-     - Result (4 threads)
+     - States
+     - Time (4 threads)
+     - Result
    * - Message model (``model/ring_messages.m``)
-     - two stops, two lines in one set of a one-way filter, one victim
-       entry, one in-flight entry, one snoop, update and request entry a stop
-     - at most one unique holder; every cached line covered by its stop's
-       filter or victim buffer; no stale read or upgrade (a version per line);
-       every stop looks up ordered requests in global order, and a request in
-       flight stays on the ring; no reachable state without progress
-     - no error, 9,997,079 states, 74 s
+     - 12,256,891
+     - 76 s
+     - no error
    * - Pipeline model (``model/stop_pipeline.m``)
-     - one bank, one set of two ways, three lines, three pending writes,
-       three victim entries, one update entry, the ring hold with other stops'
-       hold requests as an input
-     - every lookup sees every filter write ordered before it; no allocation
-       overwrites a way that another pending write claimed; every allocated
-       line stays in the bank or the pending-write buffer; no buffer overflow;
-       the ring hold always ends
-     - no error, 6,582,476 states, 252 s
+     - 3,800,739
+     - 102 s
+     - no error
+   * - Update model (``model/stop_updates.m``)
+     - 1,618,882
+     - 52 s
+     - no error
 
-Each model's header says what it leaves out to finish within five minutes. The
-message model leaves out a second outstanding request of one cluster, write
-backs, silent drops of clean lines, and shared reads of cluster 1. It holds the
-ring only when a slot needs room that a queue lacks, and its deadlock check is
-the verifier's own (a reachable state in which no rule changes the state), so
-a cycle that never completes a request is not detected.
+The message model has two stops, two lines in one set of a one-way filter, one
+victim entry, one in-flight entry, and one snoop, update and request entry a
+stop. It checks that at most one cluster holds a line unique, that every
+cached line is covered by its stop's filter or victim buffer, and that no read
+or upgrade gets stale data (it keeps a version per line). It also checks that
+every stop looks up ordered requests in global order and that a request in
+flight stays on the ring. It leaves out a second outstanding request of one
+cluster, write backs, silent drops of clean lines, and shared reads of
+cluster 1. It holds the ring only when a slot needs room that a queue lacks,
+and its deadlock check is the verifier's own (a reachable state in which no
+rule changes the state), so a cycle that never completes a request is not
+detected.
+
+The pipeline model runs one stop cycle by cycle: the lookup pipeline, one bank
+with one set of two ways and three lines, its pending-write buffer, three
+victim entries, a two-entry queue of confirmations and the ring hold, with the
+other stops' hold requests as an input. The slots carry the stop's own reads
+(shared and unique) and other stops' requests. It checks these properties:
+
+* Every lookup sees all allocations ordered before it, whatever the hold. A
+  line that the cluster holds must hit, in state unique if it is held unique,
+  and no allocation may overwrite a line that it did not choose as its victim.
+* A lookup frozen by the hold compares against its own read data and every
+  write made to its set since the read. The capture register with the pending
+  writes and the decision-stage allocation laid over it must equal the macro
+  contents with the same writes.
+* Every confirmation frees a valid victim entry, and every queued
+  confirmation is applied.
+* Every line that the cluster holds stays covered by the filter or the victim
+  buffer, no buffer overflows, and the ring hold always ends.
+
+The pipeline model leaves out evictions, downgrades and the update engine,
+which the update model checks, as well as the second bank and other rows, write
+backs, the snoop-out queue and the merge stage.
+
+The update model adds the update engine and a three-entry update queue with
+evictions and downgrades to the same pipeline, and runs them against the
+stop's own allocations and the ring hold. Its set has one way and two lines,
+so each new allocation victimizes the other line. Evictions of lines that the
+filter doesn't hold read a second row, so that a frozen lookup can meet the
+read data of another set. The queue has three entries because a two-entry
+queue raises the hold request in every other cycle while it holds one update,
+and then no update can be compared beside a lookup that leaves a hold. The
+model checks the coverage, overflow and hold properties above, and these:
+
+* An allocation cancels every eviction and downgrade of its line that is
+  queued or in progress, and never a confirmation. Every queued update is
+  applied.
+* An update compares against its set as read in the cycle before, with the
+  pending writes and the decision-stage allocation laid over it, and its read
+  never replaces the data of a frozen lookup.
+* An update write never erases a line other than its own. The case that needs
+  this check is an allocation that takes the update's way in the decision
+  stage after the update's compare. It is reached only when the hold stops the
+  allocation between its read and its compare while the update reads.
+
+The update model leaves out other stops' requests and the choice among ways,
+both checked in the pipeline model, as well as the second bank, writes to the
+second row, write backs, the snoop-out queue and the merge stage. Its cluster
+sends no eviction or downgrade of a line while its own request for that line
+is outstanding, and drops the line only after that request completes or uses
+the outstanding data once as described below. The model also passes without
+this rule (2,128,269 states, 73 s), so the rule is not needed for these
+properties at this size.
 
 Rules the models fixed
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1214,30 +1268,35 @@ pass. Each was seen to fail without the rule.
 * The memory side answers a request only after the snoops that its combined
   response flags have been answered, and it serves the requests of one line in
   global order.
-* The capture register loads ``rd_out`` only in the cycle after a lookup read.
-  An update needs a read to find its way, and that read goes to a register of
-  its own, or it would replace a frozen lookup's data with another set's. The
-  pipeline model has one set, so it can't show this case. Both registers take
-  every write made to their set after the read, also without a hold, because
-  a pending write can drain in the cycle between a lookup's read and its
-  compare.
+* The capture register loads ``rd_out`` only in the cycle after a lookup read,
+  held or not. It also takes every write made to its set after the read, even
+  without a hold, because a pending write can drain in the cycle between a
+  lookup's read and its compare. An update's read must not load it, or it
+  would replace a frozen lookup's data with another set's.
+* The update engine compares the macros' ``rd_out`` directly in the cycle
+  after its read, with the pending writes and the decision-stage allocation
+  laid over it. It drops its write when the allocation in the decision stage
+  takes the same way, because that allocation was chosen without the update's
+  write and rewrites the way anyway.
 * The compare lays the pending writes of the set, oldest first, over the
   capture register before it looks for a hit or chooses a way.
-* The pending-write and victim-buffer thresholds must leave room for two more
-  allocations, which can commit while the hold request and then the top's
-  ``ring_hold`` register load. The model raises the hold at the depth less 2
-  valid entries. The RTL counts the commit already in its decision stage as an
-  entry and raises the hold when entries and that commit reach the depth less
-  1, which leaves the same room (see Hold network), and the bench's victim run
-  fills the victim buffer with back-invalidates on consecutive cycles without
-  losing one.
+* The victim-buffer threshold must leave room for one more victim beyond the
+  one in the decision stage, which can commit while the hold request and then
+  the top's ``ring_hold`` register load. The models count the commit in the
+  decision stage as an entry and raise the hold when entries and that commit
+  reach the depth less 1, as the RTL does (see Hold network). The pending-write
+  buffer uses the RTL's threshold of two. The bench's victim run fills the
+  victim buffer with back-invalidates on consecutive cycles without losing
+  one.
 * The filter banks and the update path keep running during a hold.
 
 Counterexamples as testbench cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each broken copy of a model below failed as shown, and each gives a directed
-testbench case. Lines A and B fall in one set of a full filter.
+testbench case. A step is one clock cycle or one cluster update taken, and
+the lengths are the shortest traces of a single-thread run. Lines A and B
+fall in one set of a full filter.
 
 .. list-table::
    :header-rows: 1
@@ -1258,7 +1317,8 @@ testbench case. Lines A and B fall in one set of a full filter.
        again. After the update queue drains, A must still be in stop 0's
        filter.
    * - confirmations are cancelled too
-     - deadlock
+     - deadlock in the message model, and in the update model a confirmation
+       leaves the queue without freeing its victim entry (9 steps)
      - Cluster 0 confirms a back-invalidate of A and requests A in the next
        cycle. The victim entry must be freed, and the ring must not hold
        afterwards.
@@ -1295,27 +1355,60 @@ testbench case. Lines A and B fall in one set of a full filter.
        eviction, so the bank reads for the update during the hold. The lookup
        must hit after the release.
    * - writes are not written into the capture register (R3)
-     - every allocated line stays covered fails
+     - a lookup compares against data other than its set (pipeline model,
+       6 steps)
      - Own requests for A and B, two cycles apart, into one set with one
        free way. A's pending write drains between B's read and compare, and B
        must take another way or victimize A, never overwrite it.
    * - the compare ignores the pending writes
      - an allocation overwrites a way that another pending write claimed
      - Own requests for A and B on consecutive cycles into one set.
-   * - the update in progress is not cancelled
-     - a lookup misses a filter write ordered before it
-     - An eviction of A is read during a hold, then A is allocated, then the
-       eviction's write slot comes. A must stay in the filter.
+   * - the compare ignores the decision-stage allocation
+     - an allocation overwrites a line that it did not choose (pipeline model,
+       5 steps)
+     - Own requests for A and B on consecutive cycles into one set with one
+       free way. B must victimize A, never overwrite it.
+   * - the commit doesn't cancel the update in progress
+     - every line the cluster holds is covered fails (update model, 11 steps)
+     - Cluster 0 holds B and sends its eviction. The eviction reads the set in
+       the cycle in which an allocation of A commits, and compares beside cluster
+       0's own read unique of B in the decision stage. B must stay in the
+       filter, unique, after the eviction's write slot.
+   * - the update write ignores the decision-stage allocation
+     - an update write erases another line (update model, 9 steps)
+     - Cluster 0 holds B and sends its eviction. Its own read of A, which
+       victimizes B, reads the set and is frozen by a hold, during which the
+       eviction reads the set. After the release A's compare and the
+       eviction's compare fall in the same cycle. A must stay in the filter.
+   * - the update compare ignores the decision-stage allocation
+     - an update compares against stale data of its set (update model, 8
+       steps)
+     - An eviction of B reads the set while an allocation of A that victimizes
+       B waits in the decision stage. The eviction must find no B and write
+       nothing.
    * - an update's read loads the capture register
-     - not shown, since the model has one set
+     - a lookup compares against data other than its set (update model,
+       8 steps)
      - A lookup of set 0x12 frozen after its read while an eviction of a line
        in set 0x40 is read and written. The lookup must hit after the release.
-   * - hold thresholds at the depth less 1
-     - victim buffer overflow
+   * - victim-buffer hold threshold at the depth
+     - victim buffer overflow (pipeline model, 13 steps)
      - Own requests that victimize on consecutive cycles until the victim
        buffer reaches its threshold, with no confirmation. No victim may be
        lost and ``hold_request`` must rise in time.
+   * - a confirmation is lost when the head of the queue retires in the same
+       cycle
+     - deadlock (pipeline model, 14 steps)
+     - Back-invalidates of two lines, confirmed on consecutive cycles. Both
+       victim entries must be freed.
    * - the banks stop during a hold
-     - deadlock (shown with update arrivals switched off, because the
-       liveness check of the full variant did not finish in five minutes)
+     - deadlock (pipeline model, 5 steps)
      - A hold raised by the pending-write buffer must end.
+
+One broken copy was not seen to fail. With the decision-stage allocation
+taken out of the cancel of the update queue's head, the update model still
+passes (1,680,754 states). The update's compare sees that allocation, so its
+write takes the allocation's way and is dropped, and a commit in any later
+cycle cancels the update. Its bench case stays: an eviction of A is read
+during a hold, then A is allocated, then the eviction's write slot comes, and
+A must stay in the filter.

@@ -2,7 +2,7 @@
 
 MODEL_BUILD := build/model
 MODEL_THREADS ?= 4
-MODEL_NAMES := ring_messages stop_pipeline
+MODEL_NAMES := ring_messages stop_pipeline stop_updates
 MODEL_CC ?= cc
 
 .PHONY: model $(MODEL_NAMES:%=model-%)

@@ -1,109 +1,183 @@
 -- Stop lookup pipeline model
 
--- One clock cycle of one stop a step.  One bank with one set of two ways and
--- three lines, so an allocation of the third line takes a victim.  The set
--- index is left out because every line falls in the one set: the hazard of a
--- write to another set is the unknown rd_out, which this model keeps (rd_out
--- is undefined after every cycle without a read, as in the behavioural SRAM).
--- The ring delivers one ordered slot or none each un-held cycle, never a line
--- that a lookup in the pipeline already has (the ordering point retries it).
--- The merge stage only forms the response, so it is left out.  The other
--- stops' hold requests enter as an input.  Updates arrive whenever the update
--- queue has room.
+-- One clock cycle of one stop a step, with the lookup pipeline, one filter
+-- bank and its pending-write buffer, the victim buffer, the confirmations of
+-- the cluster, and the ring hold.  Lookups and allocations use one row of the
+-- bank, a set of two ways with three tags, so a third allocation takes a
+-- victim.
+--
+-- Left out to finish within five minutes: evictions, downgrades and the update
+-- engine (model/stop_updates.m checks them), the second bank and other rows
+-- (each bank has its own port, buffer and rows, and a lookup compares one bank
+-- only), write backs (a lookup without allocation, as another stop's request
+-- is), the snoop-out queue and the merge stage.  Any pending word may drain in
+-- a free cycle, which includes the bank's lowest-entry-first order.  The
+-- buffer keeps one entry a word, as the bank does.  The victim buffer has
+-- three entries and the update queue two, with the bank's threshold rules
+-- written for any depth.  The registered row and victim-buffer matches are
+-- taken from the stage they serve, which gives the same value.
+--
+-- The cluster holds a line from the commit of its own allocation, the
+-- earliest it could, and gives it up when it sends a confirmation.  It sends a
+-- request only for a line that it holds in a lower state.  The ring delivers
+-- one slot or none each un-held cycle, never for a line that a lookup in the
+-- pipeline already has (the ordering point retries it).  The other stops' hold
+-- requests enter as an input.
 
 const
   WAY_COUNT: 2;
-  LINE_COUNT: 3;
-  PENDING_DEPTH: 3;
+  TAG_COUNT: 3;
   VICTIM_DEPTH: 3;
-  UPDATE_DEPTH: 1;
+  UPDATE_DEPTH: 2;
+  IN_FLIGHT: 2;
 
-  -- Leave room for the two compares that still run while the hold request
-  -- and then the top's hold register load
-  PENDING_THRESHOLD: PENDING_DEPTH - 2;
-  VICTIM_THRESHOLD: VICTIM_DEPTH - 2;
+  -- Thresholds of the bank and the victim buffer
+  PENDING_THRESHOLD: 2;
+  VICTIM_THRESHOLD: VICTIM_DEPTH - 1;
 
 type
   Way: 0..WAY_COUNT-1;
-  Line: scalarset(LINE_COUNT);
+  Tag: scalarset(TAG_COUNT);
   VictimIndex: 0..VICTIM_DEPTH-1;
-  EntryState: enum { SHARED, UNIQUE };
-  InputKind: enum { NO_SLOT, OTHER_REQUEST, OWN_READ_SHARED, OWN_READ_UNIQUE };
-  UpdateKind: enum { EVICTION, DOWNGRADE, CONFIRMATION };
-  UpdatePhase: enum { UPDATE_IDLE, UPDATE_READING, UPDATE_READY };
+  QueueIndex: 0..UPDATE_DEPTH-1;
+  State: enum { INVALID, SHARED, UNIQUE };
+  SlotKind: enum { OTHER_REQUEST, OWN_READ_SHARED, OWN_READ_UNIQUE };
 
   Entry: record
+    state: State;
+    tag: Tag;
+  end;
+
+  Set: array [Way] of Entry;
+
+  PendingWord: record
     valid: boolean;
-    line: Line;
-    state: EntryState;
+    entry: Entry;
   end;
 
   Lookup: record
     valid: boolean;
     own: boolean;
-    line: Line;
-    state: EntryState;
+    tag: Tag;
+    unique: boolean;
   end;
 
-  PendingWrite: record
+  Decision: record
+    valid: boolean;
+    alloc: boolean;
+    tag: Tag;
+    unique: boolean;
     way: Way;
-    entry: Entry;
+    state: State;
+    victim: boolean;
+    victim_tag: Tag;
+    victim_state: State;
   end;
 
-  Update: record
-    kind: UpdateKind;
-    line: Line;
+  Victim: record
+    valid: boolean;
+    tag: Tag;
+    state: State;
+  end;
+
+  Confirmation: record
+    valid: boolean;
     index: VictimIndex;
   end;
 
-  Reference: record
-    present: boolean;
-    state: EntryState;
-  end;
-
 var
-  sram: array [Way] of Entry;
-  rd_out: array [Way] of Entry;
-  read_by_lookup: boolean;
-
-  slot_copy: Lookup;
-  read_stage: Lookup;
-  compare_stage: Lookup;
-  capture: array [Way] of Entry;
-
-  pending: array [0..PENDING_DEPTH-1] of PendingWrite;
-  pending_count: 0..PENDING_DEPTH;
-  victims: array [VictimIndex] of Entry;
-  confirmation_sent: array [VictimIndex] of boolean;
+  sram: Set;
+  rd_out: Set;
+  read_last: boolean;
+  capture: Set;
+  pending: array [Way] of PendingWord;
   pointer: Way;
 
-  updates: array [0..UPDATE_DEPTH-1] of Update;
-  update_count: 0..UPDATE_DEPTH;
-  update_phase: UpdatePhase;
-  update_current: Update;
-  update_register: array [Way] of Entry;
+  copy: Lookup;
+  compare: Lookup;
+  decide: Decision;
+
+  victims: array [VictimIndex] of Victim;
+
+  updates: array [QueueIndex] of Confirmation;
+  update_ready: boolean;
+  arriving: Confirmation;
 
   hold_request: boolean;
   ring_hold: boolean;
 
-  -- Filter contents with every ordered write applied at once
-  reference: array [Line] of Reference;
+  -- What the cluster may hold, and the confirmations it has sent
+  cluster: array [Tag] of State;
+  confirmed: array [VictimIndex] of boolean;
 
--- Helpers
+-- Entries
+
+function entry_matches(entry: Entry; tag: Tag): boolean;
+begin
+  return entry.state != INVALID & entry.tag = tag;
+end;
+
+function same_entry(a: Entry; b: Entry): boolean;
+begin
+  if a.state != b.state then
+    return false;
+  end;
+  return a.state = INVALID | a.tag = b.tag;
+end;
+
+function same_set(a: Set; b: Set): boolean;
+begin
+  return forall w: Way do same_entry(a[w], b[w]) end;
+end;
+
+function higher(a: State; b: State): State;
+begin
+  if a = UNIQUE | b = UNIQUE then
+    return UNIQUE;
+  elsif a = SHARED | b = SHARED then
+    return SHARED;
+  end;
+  return INVALID;
+end;
 
 procedure clear_entry(var entry: Entry);
 begin
-  entry.valid := false;
-  undefine entry.line;
-  undefine entry.state;
+  entry.state := INVALID;
+  undefine entry.tag;
 end;
 
 procedure clear_lookup(var lookup: Lookup);
 begin
+  undefine lookup;
   lookup.valid := false;
-  undefine lookup.own;
-  undefine lookup.line;
-  undefine lookup.state;
+end;
+
+procedure clear_decision(var decision: Decision);
+begin
+  undefine decision;
+  decision.valid := false;
+  decision.alloc := false;
+  decision.victim := false;
+end;
+
+procedure clear_update(var update: Confirmation);
+begin
+  undefine update;
+  update.valid := false;
+end;
+
+-- Buffers
+
+function pending_count(): 0..WAY_COUNT;
+var count: 0..WAY_COUNT;
+begin
+  count := 0;
+  for w: Way do
+    if pending[w].valid then
+      count := count + 1;
+    end;
+  end;
+  return count;
 end;
 
 function victim_count(): 0..VICTIM_DEPTH;
@@ -118,330 +192,369 @@ begin
   return count;
 end;
 
-function in_victims(line: Line): boolean;
+function in_pipeline(tag: Tag): boolean;
 begin
-  return exists i: VictimIndex do victims[i].valid & victims[i].line = line end;
+  return (copy.valid & copy.tag = tag)
+       | (compare.valid & compare.tag = tag)
+       | (decide.valid & decide.tag = tag);
 end;
 
-function in_pipeline(line: Line): boolean;
+-- Entry of a word with every committed write: the macro or its pending word
+function committed(way: Way): Entry;
 begin
-  return (slot_copy.valid & slot_copy.line = line)
-       | (read_stage.valid & read_stage.line = line)
-       | (compare_stage.valid & compare_stage.line = line);
-end;
-
-procedure pop_pending();
-begin
-  for i := 0 to PENDING_DEPTH-1 do
-    if i < PENDING_DEPTH-1 then
-      pending[i] := pending[i+1];
-    end;
+  if pending[way].valid then
+    return pending[way].entry;
   end;
-  pending_count := pending_count - 1;
-  undefine pending[PENDING_DEPTH-1];
+  return sram[way];
 end;
 
-procedure pop_update(position: 0..UPDATE_DEPTH-1);
-begin
-  for i := 0 to UPDATE_DEPTH-1 do
-    if i >= position & i < UPDATE_DEPTH-1 then
-      updates[i] := updates[i+1];
-    end;
-  end;
-  update_count := update_count - 1;
-  undefine updates[UPDATE_DEPTH-1];
-end;
-
--- Keep the captured set coherent with a write made to it
-procedure bypass(way: Way; entry: Entry);
-begin
-  capture[way] := entry;
-  if update_phase = UPDATE_READY then
-    update_register[way] := entry;
-  end;
-end;
-
--- Compare and allocate
-
-procedure compare(lookup: Lookup);
-var view: array [Way] of Entry;
-var hit: boolean;
-var hit_state: EntryState;
-var way: Way;
-var found: boolean;
-var victim: Entry;
-var claimed: boolean;
-var claimed_line: Line;
+function covered(tag: Tag): boolean;
 var entry: Entry;
-var position: 0..UPDATE_DEPTH;
 begin
-  -- Overlay the pending writes on the captured set
-  view := capture;
-  for i := 0 to PENDING_DEPTH-1 do
-    if i < pending_count then
-      view[pending[i].way] := pending[i].entry;
-    end;
-  end;
-
-  hit := false;
   for w: Way do
-    if view[w].valid & view[w].line = lookup.line then
-      hit := true;
-      hit_state := view[w].state;
+    entry := committed(w);
+    if entry_matches(entry, tag) & (cluster[tag] != UNIQUE | entry.state = UNIQUE) then
+      return true;
     end;
   end;
+  return exists i: VictimIndex do
+           victims[i].valid & victims[i].tag = tag
+           & (cluster[tag] != UNIQUE | victims[i].state = UNIQUE)
+         end;
+end;
 
-  -- Every filter write ordered before the lookup must show
-  if hit != reference[lookup.line].present then
-    error "a lookup misses a filter write ordered before it";
-  end;
-  if hit & hit_state != reference[lookup.line].state then
-    error "a lookup sees an old filter state";
-  end;
-
-  if !lookup.own then
-    return;
-  end;
-
-  -- Choose the way: the own line, an invalid way, or the victim under the pointer
-  found := false;
+-- Lay the pending words and the decision-stage allocation over read data
+function overlay(data: Set): Set;
+var set: Set;
+begin
+  set := data;
   for w: Way do
-    if !found & view[w].valid & view[w].line = lookup.line then
-      way := w;
-      found := true;
+    if pending[w].valid then
+      set[w] := pending[w].entry;
     end;
   end;
-  for w: Way do
-    if !found & !view[w].valid then
-      way := w;
-      found := true;
-    end;
+  if decide.alloc then
+    set[decide.way].state := decide.state;
+    set[decide.way].tag := decide.tag;
   end;
-  undefine victim;
-  victim.valid := false;
-  if !found then
-    way := pointer;
-    victim := view[way];
-    pointer := (pointer + 1) % WAY_COUNT;
+  return set;
+end;
+
+function drain_allowed(word: Way): boolean;
+begin
+  if (copy.valid & !ring_hold) | pending_count() = 0 then
+    return word = 0;
+  end;
+  return pending[word].valid;
+end;
+
+-- One clock cycle
+
+procedure cycle(input: Lookup; word: Way; other_hold: boolean);
+var
+  lookup_read: boolean;
+  drain_valid: boolean;
+  drain_entry: Entry;
+  head: Confirmation;
+  alloc_commit: boolean;
+  alloc_entry: Entry;
+  before: Entry;
+  raw: Set;
+  view: Set;
+  hit: boolean;
+  hit_way: Way;
+  hit_state: State;
+  held: boolean;
+  held_unique: boolean;
+  victim_bypass: boolean;
+  held_state: State;
+  snoop_state: State;
+  compare_pointer: Way;
+  full: boolean;
+  free_found: boolean;
+  next_decide: Decision;
+  almost_full: boolean;
+  next_hold_request: boolean;
+  next_rd_out: Set;
+  next_read_last: boolean;
+  pushed: boolean;
+begin
+  -- Give the port to a lookup read, then a drain
+  lookup_read := copy.valid & !ring_hold;
+  drain_valid := !lookup_read & pending_count() > 0;
+  if drain_valid then
+    drain_entry := pending[word].entry;
   end;
 
-  -- A pending write to the chosen way must be the line replaced here
-  claimed := false;
-  for i := 0 to PENDING_DEPTH-1 do
-    if i < pending_count & pending[i].way = way then
-      claimed := true;
-      claimed_line := pending[i].entry.line;
-    end;
+  -- Release the confirmation at the head of the update queue
+  head := updates[0];
+  if head.valid & !victims[head.index].valid then
+    error "a confirmation for an empty victim entry";
   end;
-  if claimed then
-    if claimed_line != lookup.line & !(victim.valid & victim.line = claimed_line) then
-      error "an allocation overwrites a way that another pending write claimed";
+
+  -- Allocation of the decision stage
+  alloc_commit := decide.alloc & !ring_hold;
+  if decide.alloc then
+    alloc_entry.state := decide.state;
+    alloc_entry.tag := decide.tag;
+  end;
+
+  -- An allocation replaces only its own line, an invalid way or its victim
+  if alloc_commit then
+    before := committed(decide.way);
+    if before.state != INVALID & before.tag != decide.tag
+       & !(decide.victim & before.tag = decide.victim_tag) then
+      error "an allocation overwrites a line that it did not choose";
     end;
   end;
 
-  if victim.valid then
-    found := false;
-    for i: VictimIndex do
-      if !found & !victims[i].valid then
-        victims[i] := victim;
-        confirmation_sent[i] := false;
-        found := true;
-      end;
-    end;
-    if !found then
-      error "victim buffer overflow";
-    end;
-    reference[victim.line].present := false;
-    undefine reference[victim.line].state;
-  end;
-
-  if pending_count = PENDING_DEPTH then
-    error "pending-write buffer overflow";
-  end;
-  entry.valid := true;
-  entry.line := lookup.line;
-  entry.state := lookup.state;
-  pending[pending_count].way := way;
-  pending[pending_count].entry := entry;
-  pending_count := pending_count + 1;
-  reference[lookup.line].present := true;
-  reference[lookup.line].state := lookup.state;
-
-  -- Cancel every eviction and downgrade of the line, the one in progress too
-  position := 0;
-  while position < update_count do
-    if updates[position].line = lookup.line & updates[position].kind != CONFIRMATION then
-      pop_update(position);
+  -- Compare stage
+  clear_decision(next_decide);
+  if compare.valid then
+    if read_last then
+      raw := rd_out;
     else
-      position := position + 1;
+      raw := capture;
     end;
-  end;
-  if update_phase != UPDATE_IDLE & update_current.line = lookup.line then
-    update_phase := UPDATE_IDLE;
-    undefine update_current;
-    undefine update_register;
-  end;
-end;
+    view := overlay(raw);
+    if !same_set(view, overlay(sram)) then
+      error "a lookup compares against data other than its set";
+    end;
 
--- Update engine write, once its read has been captured
-procedure finish_update(var written: boolean; var written_way: Way; var written_entry: Entry);
-var entry: Entry;
-begin
-  alias line: update_current.line do
+    hit := false;
     for w: Way do
-      if update_register[w].valid & update_register[w].line = line then
-        entry := update_register[w];
-        if update_current.kind = EVICTION then
-          clear_entry(entry);
-        else
-          entry.state := SHARED;
-        end;
-        sram[w] := entry;
-        written := true;
-        written_way := w;
-        written_entry := entry;
+      if !hit & entry_matches(view[w], compare.tag) then
+        hit := true;
+        hit_way := w;
+        hit_state := view[w].state;
       end;
     end;
-    if update_current.kind = EVICTION then
-      reference[line].present := false;
-      undefine reference[line].state;
-    elsif reference[line].present then
-      reference[line].state := SHARED;
+
+    -- Check the victim buffer and the victim leaving the decision stage
+    held := false;
+    held_unique := false;
+    for i: VictimIndex do
+      if victims[i].valid & victims[i].tag = compare.tag then
+        held := true;
+        if victims[i].state = UNIQUE then
+          held_unique := true;
+        end;
+      end;
+    end;
+    victim_bypass := decide.victim & decide.victim_tag = compare.tag;
+    if victim_bypass & decide.victim_state = UNIQUE then
+      held_state := UNIQUE;
+    elsif victim_bypass & !held then
+      held_state := decide.victim_state;
+    elsif held_unique then
+      held_state := UNIQUE;
+    elsif held then
+      held_state := SHARED;
+    else
+      held_state := INVALID;
+    end;
+
+    if !ring_hold then
+      -- A line that the cluster holds must hit, in state unique if held unique
+      if cluster[compare.tag] != INVALID & !hit & !held & !victim_bypass then
+        error "a lookup misses a line that the cluster holds";
+      end;
+      if hit then
+        snoop_state := hit_state;
+      else
+        snoop_state := held_state;
+      end;
+      if cluster[compare.tag] = UNIQUE & snoop_state != UNIQUE then
+        error "a lookup sees a unique line as shared";
+      end;
+
+      -- Choose the way: the hit, the first invalid way, or the victim
+      next_decide.valid := true;
+      next_decide.tag := compare.tag;
+      if compare.own then
+        next_decide.alloc := true;
+        next_decide.unique := compare.unique;
+        if decide.victim then
+          compare_pointer := (decide.way + 1) % WAY_COUNT;
+        else
+          compare_pointer := pointer;
+        end;
+        full := forall w: Way do view[w].state != INVALID end;
+        if hit then
+          next_decide.way := hit_way;
+        elsif full then
+          next_decide.way := compare_pointer;
+          next_decide.victim := true;
+          next_decide.victim_tag := view[compare_pointer].tag;
+          next_decide.victim_state := view[compare_pointer].state;
+        else
+          free_found := false;
+          for w: Way do
+            if !free_found & view[w].state = INVALID then
+              next_decide.way := w;
+              free_found := true;
+            end;
+          end;
+        end;
+        if compare.unique | (hit & hit_state = UNIQUE) then
+          next_decide.state := UNIQUE;
+        else
+          next_decide.state := SHARED;
+        end;
+      end;
     end;
   end;
-  update_phase := UPDATE_IDLE;
-  undefine update_current;
-  undefine update_register;
+
+  -- Raise the hold request from this cycle's levels
+  if update_ready then
+    almost_full := updates[UPDATE_DEPTH-2].valid;
+  else
+    almost_full := updates[UPDATE_DEPTH-1].valid;
+  end;
+  next_hold_request := victim_count() + (decide.victim ? 1 : 0) >= VICTIM_THRESHOLD
+                     | pending_count() + (decide.alloc ? 1 : 0) >= PENDING_THRESHOLD
+                     | almost_full;
+
+  -- Operate the port
+  undefine next_rd_out;
+  next_read_last := false;
+  if lookup_read then
+    next_rd_out := sram;
+    next_read_last := true;
+  elsif drain_valid then
+    sram[word] := drain_entry;
+    pending[word].valid := false;
+    undefine pending[word].entry;
+  end;
+
+  -- Keep the captured set equal to the macros while its lookup waits
+  if compare.valid then
+    for w: Way do
+      if drain_valid & word = w then
+        capture[w] := drain_entry;
+      elsif read_last then
+        capture[w] := rd_out[w];
+      end;
+    end;
+  end;
+
+  -- Commit the allocation and its victim
+  if alloc_commit then
+    pending[decide.way].valid := true;
+    pending[decide.way].entry := alloc_entry;
+    if decide.victim then
+      pushed := false;
+      for i: VictimIndex do
+        if !pushed & !victims[i].valid then
+          victims[i].valid := true;
+          victims[i].tag := decide.victim_tag;
+          victims[i].state := decide.victim_state;
+          confirmed[i] := false;
+          pushed := true;
+        end;
+      end;
+      if !pushed then
+        error "victim buffer overflow";
+      end;
+      pointer := (decide.way + 1) % WAY_COUNT;
+    end;
+    cluster[decide.tag] := higher(cluster[decide.tag], (decide.unique ? UNIQUE : SHARED));
+  end;
+
+  -- Free the confirmed victim entry and retire the head
+  if head.valid then
+    victims[head.index].valid := false;
+    undefine victims[head.index].tag;
+    undefine victims[head.index].state;
+    confirmed[head.index] := false;
+    for i: QueueIndex do
+      if i < UPDATE_DEPTH-1 then
+        updates[i] := updates[i+1];
+      end;
+    end;
+    clear_update(updates[UPDATE_DEPTH-1]);
+  end;
+
+  -- Take the arrival behind the last entry
+  if arriving.valid then
+    pushed := false;
+    for i: QueueIndex do
+      if !pushed & !updates[i].valid then
+        updates[i] := arriving;
+        pushed := true;
+      end;
+    end;
+    if !pushed then
+      error "update queue overflow";
+    end;
+    cluster[victims[arriving.index].tag] := INVALID;
+    confirmed[arriving.index] := true;
+    clear_update(arriving);
+  end;
+  update_ready := !almost_full;
+
+  -- Advance the pipeline unless the ring holds
+  if !ring_hold then
+    decide := next_decide;
+    compare := copy;
+    copy := input;
+  end;
+
+  rd_out := next_rd_out;
+  read_last := next_read_last;
+
+  -- Drop the captured set where no compare can use it
+  if !compare.valid | read_last then
+    undefine capture;
+  end;
+
+  ring_hold := hold_request | other_hold;
+  hold_request := next_hold_request;
 end;
 
 -- Clock
 
-ruleset kind: InputKind; line: Line; other_hold: boolean do
-  rule "clock"
-    (!ring_hold | kind = NO_SLOT)
-    & (kind = NO_SLOT | !in_pipeline(line))
+ruleset word: Way; other_hold: boolean do
+  rule "cycle without a slot"
+    drain_allowed(word)
   ==>
-  var held: boolean;
-  var pending_before: 0..PENDING_DEPTH;
-  var next_rd_out: array [Way] of Entry;
-  var next_read_by_lookup: boolean;
-  var loading_update: boolean;
-  var written: boolean;
-  var written_way: Way;
-  var written_entry: Entry;
-  var next_hold_request: boolean;
   var input: Lookup;
   begin
-    held := ring_hold;
-    pending_before := pending_count;
-    undefine next_rd_out;
-    next_read_by_lookup := false;
-    loading_update := update_phase = UPDATE_READING;
-    written := false;
-
-    -- Raise the hold request from this cycle's fill levels
-    next_hold_request := pending_count >= PENDING_THRESHOLD
-                       | victim_count() >= VICTIM_THRESHOLD
-                       | update_count = UPDATE_DEPTH;
-
-    -- Compare against the capture register and the pending writes
-    if !held & compare_stage.valid then
-      compare(compare_stage);
-    end;
-
-    -- Give the bank port to a lookup read, then a pending write, then an update
-    if !held & slot_copy.valid then
-      next_rd_out := sram;
-      next_read_by_lookup := true;
-    elsif pending_before > 0 then
-      written := true;
-      written_way := pending[0].way;
-      written_entry := pending[0].entry;
-      sram[written_way] := written_entry;
-      pop_pending();
-    elsif update_phase = UPDATE_READY then
-      finish_update(written, written_way, written_entry);
-    elsif update_phase = UPDATE_IDLE & update_count > 0 & updates[0].kind != CONFIRMATION then
-      update_current := updates[0];
-      pop_update(0);
-      next_rd_out := sram;
-      update_phase := UPDATE_READING;
-    end;
-
-    -- Free a confirmed victim without a bank cycle
-    if update_count > 0 & updates[0].kind = CONFIRMATION then
-      if !victims[updates[0].index].valid then
-        error "confirmation for an empty victim entry";
-      end;
-      clear_entry(victims[updates[0].index]);
-      confirmation_sent[updates[0].index] := false;
-      pop_update(0);
-    end;
-
-    -- Load the capture register in the cycle after every lookup read
-    if read_by_lookup then
-      capture := rd_out;
-    end;
-    if loading_update & update_phase = UPDATE_READING then
-      update_register := rd_out;
-      update_phase := UPDATE_READY;
-    end;
-    if written then
-      bypass(written_way, written_entry);
-    end;
-
-    -- Advance the pipeline unless the ring holds
-    if !held then
-      compare_stage := read_stage;
-      read_stage := slot_copy;
-      if kind = NO_SLOT then
-        clear_lookup(input);
-      else
-        input.valid := true;
-        input.own := kind != OTHER_REQUEST;
-        input.line := line;
-        if kind = OWN_READ_UNIQUE then
-          input.state := UNIQUE;
-        elsif kind = OWN_READ_SHARED then
-          input.state := SHARED;
-        else
-          undefine input.state;
-        end;
-      end;
-      slot_copy := input;
-    end;
-
-    rd_out := next_rd_out;
-    read_by_lookup := next_read_by_lookup;
-    ring_hold := hold_request | other_hold;
-    hold_request := next_hold_request;
+    clear_lookup(input);
+    cycle(input, word, other_hold);
   end;
 end;
 
--- Cluster updates
-
-ruleset line: Line; kind: UpdateKind do
-  rule "update arrives"
-    kind != CONFIRMATION & update_count < UPDATE_DEPTH
+ruleset tag: Tag; kind: SlotKind; word: Way; other_hold: boolean do
+  rule "cycle with a slot"
+    !ring_hold & !in_pipeline(tag) & drain_allowed(word)
+    & (copy.valid ? 1 : 0) + (compare.valid ? 1 : 0) < IN_FLIGHT
+    & (kind != OWN_READ_SHARED | cluster[tag] = INVALID)
+    & (kind != OWN_READ_UNIQUE | cluster[tag] != UNIQUE)
   ==>
+  var input: Lookup;
   begin
-    updates[update_count].kind := kind;
-    updates[update_count].line := line;
-    undefine updates[update_count].index;
-    update_count := update_count + 1;
+    input.valid := true;
+    input.tag := tag;
+    input.own := kind != OTHER_REQUEST;
+    if kind = OTHER_REQUEST then
+      undefine input.unique;
+    else
+      input.unique := kind = OWN_READ_UNIQUE;
+    end;
+    cycle(input, word, other_hold);
   end;
 end;
 
-ruleset i: VictimIndex do
+-- Confirmations, taken at the next edge
+
+ruleset index: VictimIndex do
   rule "confirmation arrives"
-    victims[i].valid & !confirmation_sent[i] & update_count < UPDATE_DEPTH
+    update_ready & !arriving.valid & victims[index].valid & !confirmed[index]
   ==>
   begin
-    updates[update_count].kind := CONFIRMATION;
-    updates[update_count].line := victims[i].line;
-    updates[update_count].index := i;
-    update_count := update_count + 1;
-    confirmation_sent[i] := true;
+    arriving.valid := true;
+    arriving.index := index;
   end;
 end;
 
@@ -451,40 +564,42 @@ startstate
 begin
   for w: Way do
     clear_entry(sram[w]);
+    pending[w].valid := false;
+    undefine pending[w].entry;
   end;
   undefine rd_out;
-  read_by_lookup := false;
-  clear_lookup(slot_copy);
-  clear_lookup(read_stage);
-  clear_lookup(compare_stage);
+  read_last := false;
   undefine capture;
-  undefine pending;
-  pending_count := 0;
-  for i: VictimIndex do
-    clear_entry(victims[i]);
-    confirmation_sent[i] := false;
-  end;
   pointer := 0;
-  undefine updates;
-  update_count := 0;
-  update_phase := UPDATE_IDLE;
-  undefine update_current;
-  undefine update_register;
+  clear_lookup(copy);
+  clear_lookup(compare);
+  clear_decision(decide);
+  for i: VictimIndex do
+    victims[i].valid := false;
+    undefine victims[i].tag;
+    undefine victims[i].state;
+    confirmed[i] := false;
+  end;
+  for i: QueueIndex do
+    clear_update(updates[i]);
+  end;
+  update_ready := true;
+  clear_update(arriving);
   hold_request := false;
   ring_hold := false;
-  for l: Line do
-    reference[l].present := false;
-    undefine reference[l].state;
+  for t: Tag do
+    cluster[t] := INVALID;
   end;
 end;
 
--- The filter and its buffers hold every line of the reference
-invariant "every allocated line stays covered"
-  forall l: Line do
-    reference[l].present
-    -> ((exists w: Way do sram[w].valid & sram[w].line = l end)
-        | (exists i: 0..PENDING_DEPTH-1 do i < pending_count & pending[i].entry.valid & pending[i].entry.line = l end))
+-- The filter or the victim buffer covers every line that the cluster holds
+invariant "every line the cluster holds is covered"
+  forall t: Tag do
+    cluster[t] != INVALID -> covered(t)
   end;
 
 liveness "the ring hold ends"
   !ring_hold;
+
+liveness "every queued confirmation is applied"
+  !updates[0].valid;
