@@ -1051,7 +1051,39 @@ add.
      - 2 x 5 mW = 10 mW, plus 4 x 24 mW in the stops
 
 The SRAMs alone draw 106 mW. The logic's power is taken from the workload run
-on the final netlist and is to be measured.
+on the final netlist. A stop draws 59.1 mW in its own sign-off run (S7), 49.5
+mW of it in its SRAMs, and sign-off loads each partition at the top with that
+power.
+
+A partition's supply pins are its 21 full-height M5 straps a rail, 5.4 um
+apart. Its own grid drops 0.33% when fed over them. At the top, each
+partition's 84 mA must reach those straps through the upper layers, and most
+of the drop lies in the vias from M6 down to M5. Each partition therefore has
+straps of its own above it, M6 every 2.7 um and M7 every 5.4 um, joined to
+every pin strap and to the core mesh's M8. The core mesh has M5 and M6 straps
+every 5.4 um and M7, M8 and M9 straps every 10.8 um, with the M9 straps as the
+supply pins. Each buffer SRAM gets M5 straps every 2.16 um across its M4 pins,
+since a single core strap a rail would cross it. The table gives the drop on
+VDD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Drop
+     - Run
+   * - a partition's cells, from its pins
+     - 0.33%
+     - S7
+   * - the partitions' pins, at the top
+     - 1.02% to 1.19%
+     - T5
+   * - worst point of the top (buffer SRAM)
+     - 1.55% (VSS 1.44%)
+     - T5
+   * - both levels together
+     - 1.88% of 3% (the sum of each level's worst)
+     - S7 and T5
 
 
 Timing budgets

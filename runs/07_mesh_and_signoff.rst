@@ -63,6 +63,10 @@ same flow as in S3.
    * - static IR drop, VDD / VSS
      - 0.33% / 0.31% (limit 1%)
      - see below
+   * - global route overflow, router violations
+     - 2,743 tracks on 1,456 edges, 232 short of raw tracks; 0 after
+       detailed routing
+     - 68 tracks on 65 edges, none short of raw tracks; 0
    * - DRC
      - 0 (9,620 markers in rules that stock blocks break)
      - 0 (139,485 markers in such rules, on 185 of 925 windows)

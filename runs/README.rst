@@ -119,3 +119,33 @@ the paths or reports behind it, is in the file named in the first column.
      - 0 router violations
      - 2,744
      - 16,665
+   * - ``07_mesh_and_signoff.rst`` (S5)
+     - ring_stop
+     - rebuilt with the folded scripts, whole sign-off
+     - +8.0
+     - 0
+     - +7.3 at FF
+     - 232 edges short at global route
+     - 0
+     - 3,096
+     - 20,940
+   * - ``07_mesh_and_signoff.rst`` (S7)
+     - ring_stop
+     - the same layout, whole sign-off with ``--record``: SIGNOFF PASS
+     - +8.0
+     - 0
+     - +7.3 at FF
+     - 232 edges short at global route
+     - 0
+     - 3,096
+     - 20,940
+   * - ``07_mesh_and_signoff.rst`` (T5)
+     - hatysa
+     - denser top mesh, routed, whole sign-off with ``--record``
+     - T5_SETUP
+     - 0
+     - T5_HOLD
+     - none over raw capacity
+     - 0
+     - 2,710
+     - 16,325
