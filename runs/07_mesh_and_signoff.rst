@@ -46,14 +46,14 @@ same flow as in S3.
    :header-rows: 1
 
    * - Figure
-     - ``ring_stop`` (S5)
+     - ``ring_stop`` (S5, S7)
      - ``hatysa`` (T5)
    * - setup WNS, SS
      - +8.0 ps
-     - +17.5 ps (the flow's own)
+     - +22.0 ps (the flow's own: +17.5 ps)
    * - hold WNS, FF
      - +7.3 ps
-     - +9.5 ps (the flow's own)
+     - +11.0 ps (the flow's own: +9.5 ps)
    * - placed cells, cell area
      - 20,940, 3,096 um2
      - 16,325, 2,710 um2
@@ -62,7 +62,7 @@ same flow as in S3.
      -
    * - static IR drop, VDD / VSS
      - 0.33% / 0.31% (limit 1%)
-     - see below
+     - 1.55% / 1.44% (limit 2%)
    * - global route overflow, router violations
      - 2,743 tracks on 1,456 edges, 232 short of raw tracks; 0 after
        detailed routing
@@ -72,7 +72,7 @@ same flow as in S3.
      - 0 (139,485 markers in such rules, on 185 of 925 windows)
    * - power, workload at 888 ps
      - 59.1 mW, 49.5 mW of it in the SRAMs
-     -
+     - 257.7 mW, 252.9 mW of it in the partitions and SRAMs
 
 The partition's whole run S5 passed every check but four: its record, which
 had no row yet, and slack, gate-level simulation and coverage, each failed
@@ -87,3 +87,18 @@ at SS and a hold WNS of +7.3 ps at FF in both modes. The partitions'
 registers arrive 10 to 17 ps after the top's at FF. The targets check gives
 13.7% SLVT cells over the whole design, channels of 11.88 to 11.99 um and a
 1.500:1 outline.
+
+The top's whole run T5 (``signoff run signoff/hatysa.toml -j 4 --record``)
+gave SIGNOFF PASS with 29 checks passed, among them levels (the partition's
+run S7 says PASS on the same GDS and RTL), IR drop at 1.55% on VDD and 1.44%
+on VSS, DRC with no violation, gate-level simulation and mutants. Its log,
+without the figures line, is ``signoff_hatysa_T5.txt``, and the partition's
+is ``signoff_ring_stop_S7.txt``. ``make ir-split`` adds the levels' drops to
+1.88% on VDD and 1.75% on VSS against 3%.
+
+.. code-block:: text
+
+   rail    partition %    top %  together %
+   VDD           0.329    1.549       1.878
+   VSS           0.310    1.443       1.753
+   IR SPLIT PASS

@@ -142,9 +142,9 @@ the paths or reports behind it, is in the file named in the first column.
    * - ``07_mesh_and_signoff.rst`` (T5)
      - hatysa
      - denser top mesh, routed, whole sign-off with ``--record``
-     - T5_SETUP
+     - +22.0
      - 0
-     - T5_HOLD
+     - +11.0 at FF
      - none over raw capacity
      - 0
      - 2,710
