@@ -162,20 +162,20 @@ Pins
      - Layer
    * - ``cluster0_*``, ``cluster1_*``
      - south
-     - M7
+     - M5
    * - ``cluster2_*``, ``cluster3_*``
      - west
      - M6
    * - ``mem_req_*``
      - notch, west and south edges
-     - M6 on the west edge, M7 on the south edge
+     - M4 on the west edge, M5 on the south edge
    * - ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
      - east, below the notch
-     - M6
+     - M4
 
-The exact pin order and coordinates come with the pin order file, which the
-floorplan produces and which is not yet available. The block routes signals up to M7. M8 and M9
+The exact pin coordinates are in the routed block's DEF
+(``build/hatysa/final/hatysa.def``), which ``make backend-hatysa`` writes. The block routes signals up to M7. M8 and M9
 carry its power mesh (``VDD`` and ``VSS``), which you feed from the chip's grid.
 
 
@@ -183,10 +183,12 @@ Power
 -----
 
 The block's static IR-drop share is 2% of the supply at the top level and 1%
-inside each ring stop, against the 3% allowed in all. The figure assumes feed
-points on the block's M9 straps, which the block's sign-off configuration lists.
-The SRAMs account for 106 mW (32 macros at 3 mW and 2 at 5 mW), and the logic's
-power from the workload run is *to be measured*.
+inside each ring stop, against the 3% allowed in all. The figures assume feed
+points along the block's M9 straps, every 10.8 um a rail, which are its supply
+pins. The block draws 257.7 mW on the sign-off workload at 888 ps (run T5), of
+which 236.6 mW is in the four stops (59.1 mW each, with their SRAMs) and the
+rest in the top's logic and its two buffer SRAMs. It drops 1.55% at the top level and 0.33% inside a
+stop, 1.88% together (runs T5 and S7).
 
 
 Scan
