@@ -1184,9 +1184,11 @@ Protocol models
 
 The ring protocol, the stop's lookup pipeline and its filter updates are
 checked with three Murphi models. You run all three with ``make model``, which
-generates each verifier with rumur, compiles it with ``-O2 -mcx16`` and fails
-if any of them reports an error. It runs outside CI. Each model's header says
-what it leaves out to finish within five minutes.
+takes the two stop models' shared part (``model/stop_common.m``) in with the C
+preprocessor, since Murphi has no include, generates each verifier with rumur,
+compiles it with ``-O2 -mcx16`` and fails if any of them reports an error. It
+runs outside CI. Each model's header says what it leaves out to finish within
+five minutes.
 
 .. list-table::
    :header-rows: 1

@@ -4,18 +4,25 @@ MODEL_BUILD := build/model
 MODEL_THREADS ?= 4
 MODEL_NAMES := ring_messages stop_pipeline stop_updates
 MODEL_CC ?= cc
+MODEL_CPP ?= cpp
 
 .PHONY: model $(MODEL_NAMES:%=model-%)
-.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
+.PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
 
 # Run the models one at a time, since each verifier takes all its threads
 .NOTPARALLEL: model
 
 model: $(MODEL_NAMES:%=model-%)
 
-# Generate each verifier with a pinned thread count
-$(MODEL_BUILD)/%.c: model/%.m
+# Take in the shared part of the stop models with the C preprocessor, since
+# Murphi has no include.  Traditional mode leaves the apostrophes in Murphi
+# comments alone, and -undef keeps names such as unix from being replaced.
+$(MODEL_BUILD)/%.m: model/%.m model/stop_common.m
 	@mkdir -p $(MODEL_BUILD)
+	$(MODEL_CPP) -x c -P -traditional-cpp -undef -nostdinc -o $@ $<
+
+# Generate each verifier with a pinned thread count
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
 # Compile without host tuning, since -mcx16 is all the verifier needs
