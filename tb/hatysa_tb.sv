@@ -165,6 +165,13 @@ module hatysa_tb;
   line_t held_lines [STOP_COUNT][$];
   longint unsigned request_cycle_of [STOP_COUNT][line_t];
   longint unsigned update_cycle_of [STOP_COUNT][line_t];
+  int open_requests [STOP_COUNT][line_t];
+  bit update_flagged [STOP_COUNT];
+  line_t offer_line [STOP_COUNT];
+  longint unsigned offer_cycle [STOP_COUNT];
+  bit evict_outstanding = 0;
+  bit ignore_open_requests = 0;
+  int give_up_checks = 0;
 
   // Memory side behaviour and what it saw
   int mem_ready_percent = 100;
@@ -317,6 +324,8 @@ module hatysa_tb;
               request_queue[c][0] = request;
               req_data[c] <= request;
               req_valid[c] <= 1'b1;
+              offer_line[c] = request.line_addr;
+              offer_cycle[c] = cycle;
               next_txn[c] <= txn + 8'd1;
             end else begin
               req_valid[c] <= 1'b0;
@@ -371,6 +380,7 @@ module hatysa_tb;
     // Filter updates
     always @(posedge clk) begin
       pending_update_t item;
+      int next;
       if (!rst_n) begin
         update_queue[c].delete();
         upd_valid[c] <= 1'b0;
@@ -382,7 +392,13 @@ module hatysa_tb;
           update_cycle_of[c][item.update.line_addr] = cycle;
         end
         if (!(upd_valid[c] && !upd_ready[c])) begin
-          if (update_queue[c].size() > 0 && update_queue[c][0].not_before <= cycle) begin
+          next = sendable_update(c);
+          if (next > 0) begin
+            item = update_queue[c][next];
+            update_queue[c].delete(next);
+            update_queue[c].push_front(item);
+          end
+          if (next >= 0) begin
             upd_data[c] <= update_queue[c][0].update;
             upd_valid[c] <= 1'b1;
           end else begin
@@ -394,6 +410,43 @@ module hatysa_tb;
 
   end
 
+  // Check that no cluster gives up a line while its own request for it is outstanding
+  always @(posedge clk) begin
+    update_t update;
+    request_t offered;
+    mem_req_t word;
+    if (!rst_n) begin
+      for (int c = 0; c < STOP_COUNT; c++) begin
+        open_requests[c].delete();
+        update_flagged[c] = 0;
+      end
+    end else begin
+      for (int c = 0; c < STOP_COUNT; c++) begin
+        update = update_t'(upd_data[c]);
+        offered = request_t'(req_data[c]);
+        if (upd_valid[c] === 1'b1 && update.kind != UPDATE_CONFIRM) begin
+          give_up_checks++;
+          if (!update_flagged[c] && (open_requests[c].exists(update.line_addr) || (req_valid[c] === 1'b1 && offered.line_addr == update.line_addr))) begin
+            update_flagged[c] = 1;
+            bench_fail($sformatf("cluster %0d presents %s of line %h while its own request for that line is outstanding",
+                                 c, (update.kind == UPDATE_EVICT) ? "an eviction" : "a downgrade", update.line_addr));
+          end
+        end
+        if (upd_valid[c] !== 1'b1 || upd_ready[c] === 1'b1) update_flagged[c] = 0;
+        if (req_valid[c] === 1'b1 && req_ready[c] === 1'b1) open_requests[c][offered.line_addr]++;
+      end
+
+      // Close a request once the memory side takes it
+      if (mem_valid === 1'b1 && mem_ready === 1'b1) begin
+        word = mem_req_t'(mem_data);
+        if (open_requests[word.owner].exists(word.request.line_addr)) begin
+          if (open_requests[word.owner][word.request.line_addr] > 1) open_requests[word.owner][word.request.line_addr]--;
+          else open_requests[word.owner].delete(word.request.line_addr);
+        end
+      end
+    end
+  end
+
   // Find an eviction or downgrade of a line that the cluster has not yet handed over
   function automatic bit update_waits(int c, line_t line);
     foreach (update_queue[c][i]) begin
@@ -401,6 +454,31 @@ module hatysa_tb;
           update_queue[c][i].not_before <= cycle) return 1;
     end
     return 0;
+  endfunction
+
+  // Pick the first due update that may go, passing evictions and downgrades held for an own request
+  function automatic int sendable_update(int c);
+    line_t held [$];
+    foreach (update_queue[c][i]) begin
+      pending_update_t item = update_queue[c][i];
+      if (item.not_before > cycle) return -1;
+      if ((item.update.kind != UPDATE_CONFIRM && own_request_open(c, item.update.line_addr)) || item.update.line_addr inside {held}) begin
+        held.push_back(item.update.line_addr);
+        continue;
+      end
+      return i;
+    end
+    return -1;
+  endfunction
+
+  // Find an own request for the line that is on the port, or taken but not yet at the memory side.
+  // A request chosen at this same edge is caught through its offer cycle, because its valid is not yet visible.
+  function automatic bit own_request_open(int c, line_t line);
+    request_t offered = request_t'(req_data[c]);
+    if (ignore_open_requests) return 0;
+    if (open_requests[c].exists(line)) return 1;
+    if (req_valid[c] === 1'b1 && offered.line_addr == line) return 1;
+    return offer_cycle[c] == cycle && offer_line[c] == line;
   endfunction
 
   function automatic bit updates_due(int c);
@@ -1013,6 +1091,7 @@ module hatysa_tb;
     longint unsigned start [STOP_COUNT];
     $display("share: four clusters loaded in the same cycle");
     start_up();
+    if (evict_outstanding) early_eviction();
     for (int c = 0; c < STOP_COUNT; c++) start[c] = ordered_by_owner[c];
     for (int c = 0; c < STOP_COUNT; c++) stream(c, 41'h0_0200_0000 + line_t'(c) * 41'h1_0000, 700, 1, REQ_READ_SHARED);
     measure(1500, count);
@@ -1021,6 +1100,21 @@ module hatysa_tb;
       $display("FIGURE share_cluster%0d_pct %0.1f", c, (count == 0) ? 0.0 : 100.0 * real'(ordered_by_owner[c] - start[c]) / real'(count));
     end
     wait_idle(40000, "share");
+  endtask
+
+  // Break the eviction rule on purpose, so that its check is seen to fire
+  task automatic early_eviction();
+    line_t line = make_line(32'h0000_9900, 9'h010);
+    $display("share: cluster 0 evicts %h while its own request for it is outstanding", line);
+    mem_blocked = 1;
+    ignore_open_requests = 1;
+    send(0, line, REQ_READ_UNIQUE);
+    while (request_queue[0].size() > 0) @(posedge clk);
+    send_update(0, line, UPDATE_EVICT);
+    wait_cycles(40);
+    ignore_open_requests = 0;
+    mem_blocked = 0;
+    wait_idle(5000, "early eviction");
   endtask
 
   // Mid-traffic core reset with ready high, then a request in the first ready cycle
@@ -2703,6 +2797,7 @@ module hatysa_tb;
       ordered_by_owner[c] = 0;
       first_ready_cycle[c] = 0;
       first_accept_cycle[c] = 0;
+      offer_line[c] = '0;
     end
     mem_ready = 1'b0;
     paddr = '0;
@@ -2720,6 +2815,7 @@ module hatysa_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("trace=%h", model.trace_line)) model.tracing = 1;
     if ($test$plusargs("keep_fill")) keep_spoiled_fills = 1;
+    if ($test$plusargs("evict_outstanding")) evict_outstanding = 1;
 
     // Run each test of a comma-separated list, each from its own reset
     begin
@@ -2767,7 +2863,7 @@ module hatysa_tb;
 
     // Finish with everything accounted for
     void'(model.loose_ends(1));
-    $display("  %0d holdings checks, %0d %0d %0d %0d fills used once", holding_checks, spoiled_fills[0], spoiled_fills[1], spoiled_fills[2], spoiled_fills[3]);
+    $display("  %0d holdings checks, %0d give-up checks, %0d %0d %0d %0d fills used once", holding_checks, give_up_checks, spoiled_fills[0], spoiled_fills[1], spoiled_fills[2], spoiled_fills[3]);
     $display("FIGURE cycles %0d", cycle);
     $display("%s: %0d ordered, %0d ambiguous lookups, %0d model errors, %0d bench errors",
              test_name, model.ordered_count, model.ambiguous_count, model.errors, bench_errors);
