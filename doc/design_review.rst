@@ -135,9 +135,10 @@ argument.
 Second review
 -------------
 
-A second review of the plan raised six more cases. Each got a directed run
-or a model property, which was run on the design as it stood. None of the
-runs failed, so the design was left alone. The bench's list runs the stop
+A second review of the plan raised six more cases (R11 to R16), and writing
+the update model brought up a seventh (R17). Each got a directed run, a bench
+check or a model property, which was run on the design as it stood. None
+failed on the design, so the design was left alone. The bench's list runs the stop
 cases one after another behind ``+test=apb_reset``.
 
 .. list-table::
@@ -212,3 +213,15 @@ cases one after another behind ``+test=apb_reset``.
        run T4). That run failed at 11.37%, and the top mesh was made denser
        over the partitions and the buffer SRAMs.
      - sign-off IR-drop check at both levels; IR split check
+   * - R17
+     - A cluster evicts its old copy of a line while its own request for the
+       line is outstanding. The eviction is accepted after the stop's
+       allocation and applied over it, so the line that the request brings in
+       is not covered.
+     - high
+     - The interface forbids it: a cluster sends no eviction or downgrade of a
+       line while its own request for that line is outstanding. The
+       testbench's cluster model broke the rule after snoops and now holds such
+       updates until the request completes.
+     - a check in every bench run, which fails with
+       ``+evict_outstanding``; update model
