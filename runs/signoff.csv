@@ -1,9 +1,9 @@
 name,figure,value
 hatysa,bench_cycles,9774
-hatysa,bench_eviction_ordered_per_kcycle,271
+hatysa,bench_eviction_ordered_per_kcycle,286
 hatysa,bench_four_cluster_ordered_per_kcycle,528
 hatysa,bench_full_set_ordered_per_kcycle,1000
-hatysa,bench_mixed_end_ns,8012.9
+hatysa,bench_mixed_end_ns,8002.2
 hatysa,bench_mixed_start_ns,2769.2
 hatysa,bench_most_in_flight,20
 hatysa,bench_one_bank_ordered_per_kcycle,375
@@ -28,10 +28,10 @@ hatysa,synth_cells,9640
 hatysa,timed_endpoints,17717
 hatysa,wire_length_um,241161
 ring_stop,bench_cycles,9774
-ring_stop,bench_eviction_ordered_per_kcycle,271
+ring_stop,bench_eviction_ordered_per_kcycle,286
 ring_stop,bench_four_cluster_ordered_per_kcycle,528
 ring_stop,bench_full_set_ordered_per_kcycle,1000
-ring_stop,bench_mixed_end_ns,8012.9
+ring_stop,bench_mixed_end_ns,8002.2
 ring_stop,bench_mixed_start_ns,2769.2
 ring_stop,bench_most_in_flight,20
 ring_stop,bench_one_bank_ordered_per_kcycle,375
