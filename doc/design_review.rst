@@ -310,3 +310,51 @@ the base design too.
        store, and a back-invalidate); a monitor in every run, which fails
        with ``+keep_write_back_data``; the bench's memory side checks every
        read against the newest version
+
+Gate-level runs of the bench
+----------------------------
+
+The sign-off's gate-level runs of the top (synthesis and final netlists, four
+initial states each) met two cases that the register-transfer runs had not:
+the netlist runs do not follow the RTL runs cycle for cycle (the same seed
+drains a few cycles earlier or later; the cause of that was not traced). Both
+were faults of the bench or of the interface's wording; the design was not
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - ``rst_n`` falls 0.43 ns before a ``pclk`` edge while a read's
+       acknowledgement is in the slave's synchronizer. The acknowledgement and
+       the core reset reach the slave at the same edge, and the slave answers
+       normally 10.4 ns after the reset; the master takes the answer at the
+       next edge, 15.4 ns after it. The bench judged the master's edge against
+       the interface's 15 ns for an access "still waiting", and failed the
+       run.
+     - low
+     - The interface now says that an access that the slave has not answered
+       (``apb_pready`` high) 15 ns after the core reset asserted is answered
+       with ``apb_pslverr``, and that the master takes an answer at the next
+       ``pclk`` edge. The bench judges the time at which ``apb_pready`` rose.
+     - ``+test=core_reset`` at gate level (seed 1), ``+test=apb_core_reset``
+   * - G2
+     - Cluster 1 offers a write back of a line that it holds unique, and its
+       stop back-invalidates the line. The memory side serves the write back
+       at the edge at which the cluster answers the back-invalidate. The bench
+       saw the two in separate processes whose order the simulator chooses:
+       with the memory side first, the cluster gave data, and the write back
+       monitor failed the run.
+     - low
+     - The interface's cluster rules now say that a snoop answered in the
+       cycle in which the memory side serves the write back counts as
+       answered before it. The bench's memory side and monitor both ask the
+       snoop port at that edge, so their verdict no longer depends on the
+       simulator's order.
+     - ``+test=random +seed=1`` at gate level; ``+test=write_back_race``

@@ -346,7 +346,9 @@ A cluster must:
 * give data with a write back only if it still holds the line unique when the
   memory side serves the write back. Once the cluster has answered a
   back-invalidate or a snoop that asks for ownership of the line, a write back
-  that it sent before carries no data. That write back can be ordered after
+  that it sent before carries no data; a snoop answered in the cycle in which
+  the memory side serves the write back counts as answered before it. That
+  write back can be ordered after
   the other cluster's request, and its data would then overwrite the new
   owner's in memory. Hatysa-RS can't detect this, because neither the data
   nor the snoop answers pass through it. The new owner keeps its state when
@@ -425,8 +427,10 @@ memory side receives it, in that one global order.
        has no effect. An access that starts within two ``pclk`` edges of either
        end of that interval, or that is in flight when the core reset asserts,
        completes either normally or with ``apb_pslverr``. Its write may or may
-       not take effect, and its read data is free. An access still waiting
-       15 ns after the core reset asserted completes with ``apb_pslverr``.
+       not take effect, and its read data is free. An access that the slave
+       has not answered (``apb_pready`` high) 15 ns after the core reset
+       asserted is answered with ``apb_pslverr``; the master takes an answer
+       at the ``pclk`` edge after ``apb_pready`` rises.
        The response pins change only at ``pclk`` edges, or fall when
        ``presetn`` asserts.
 

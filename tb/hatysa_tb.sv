@@ -336,6 +336,10 @@ module hatysa_tb;
 
   always @(posedge pclk) pclk_rise_ns = $realtime;
 
+  // When the slave last raised pready: it answers an access then, and the master takes the answer one pclk edge later
+  real pready_rise_ns = -1.0;
+  always @(posedge pready) pready_rise_ns = $realtime;
+
   // The pins are judged 1 ps after the first change of a time step, once every event of that step has happened:
   // pready, pslverr and prdata that fall together in one step may do so one event after the other. The benches
   // and netlists run without delays, so nothing else moves in that picosecond.
@@ -568,6 +572,15 @@ module hatysa_tb;
     foreach (open_write_backs[c][txn]) if (open_write_backs[c][txn].line == line) open_write_backs[c][txn].lost = 1'b0;
   endfunction
 
+  // Whether the cluster answers, at this edge, a snoop that takes the line or its unique state. The edge's snoop and
+  // the memory side's service of a write back are seen in separate processes, whose order the simulator may choose,
+  // so both ask the snoop port itself: a snoop answered at the edge of a write back's service comes first.
+  function automatic bit line_taken_now(int c, line_t line);
+    snoop_t snoop = snoop_t'(snp_data[c]);
+    return snp_valid[c] === 1'b1 && snp_ready[c] === 1'b1 && snoop.line_addr == line &&
+           (snoop.kind == SNOOP_BACK_INVAL || snoop.req_type != REQ_WRITE_BACK);
+  endfunction
+
   function automatic void write_back_given(int c, logic [7:0] txn, line_t line, bit with_data);
     if (!open_write_backs[c].exists(int'(txn))) begin
       bench_fail($sformatf("the memory side serves cluster %0d's write back txn %0d of line %h, which the cluster never offered", c, txn, line));
@@ -577,7 +590,7 @@ module hatysa_tb;
     write_back_cycle_of[c][line] = cycle;
     if (with_data) write_backs_with_data++;
     else write_backs_without_data++;
-    if (open_write_backs[c][int'(txn)].lost) begin
+    if (open_write_backs[c][int'(txn)].lost || line_taken_now(c, line)) begin
       write_backs_after_loss++;
       if (with_data) bench_fail($sformatf("cluster %0d gives data with its write back txn %0d of line %h after answering a snoop that took the line", c, txn, line));
     end
@@ -860,10 +873,11 @@ module hatysa_tb;
     end
   endfunction
 
-  // The memory side takes a write back's data from its cluster, which gives data only while it holds the line unique.
+  // The memory side takes a write back's data from its cluster, which gives data only while it holds the line unique,
+  // so none when it answers a snoop that takes the line at the same edge.
   // With +keep_write_back_data it gives the version that it held when it offered the write back.
   function automatic void take_write_back(int c, logic [7:0] txn, line_t line);
-    int version = unique_version(c, line);
+    int version = line_taken_now(c, line) ? -1 : unique_version(c, line);
     if (keep_write_back_data && offered_version[c].exists(int'(txn))) version = offered_version[c][int'(txn)];
     offered_version[c].delete(int'(txn));
     write_back_given(c, txn, line, version >= 0);
@@ -874,6 +888,7 @@ module hatysa_tb;
   bit apb_busy = 0;
   real apb_start_ns;
   real apb_end_ns;
+  real apb_answer_ns;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit done);
@@ -910,6 +925,7 @@ module hatysa_tb;
         rdata = prdata;
         error = pslverr;
         done = 1;
+        apb_answer_ns = (pready_rise_ns >= apb_start_ns) ? pready_rise_ns : apb_start_ns;
         psel <= 1'b0;
         penable <= 1'b0;
         return;
@@ -1413,11 +1429,13 @@ module hatysa_tb;
     fork
       begin
         apb_access(1'b0, ADDR_ORDERED, '0, rdata, error, done);
-        // The slave sees the core reset within three pclk cycles
-        if (done && $realtime > reset_time + 15.0 && !error) begin
-          bench_fail($sformatf("APB read in flight when rst_n fell completed %0.1f ns later without pslverr, data %h", $realtime - reset_time, rdata));
+        // The slave sees the core reset within three pclk cycles: an access that it has not answered 15 ns after
+        // rst_n fell is answered with pslverr. The answer is the pready rise, which the master takes an edge later.
+        if (done && apb_answer_ns > reset_time + 15.0 && !error) begin
+          bench_fail($sformatf("APB read in flight when rst_n fell was answered %0.1f ns later without pslverr, data %h", apb_answer_ns - reset_time, rdata));
         end
-        if (done && $realtime > reset_time) $display("  APB read in flight completed %0.1f ns after rst_n fell, pslverr %0b", $realtime - reset_time, error);
+        if (done && $realtime > reset_time) $display("  APB read in flight answered %0.1f ns and completed %0.1f ns after rst_n fell, pslverr %0b",
+                                                      apb_answer_ns - reset_time, $realtime - reset_time, error);
         else if (done) $display("  APB read completed before rst_n fell");
       end
       begin
@@ -1585,7 +1603,8 @@ module hatysa_tb;
   int core_reset_either = 0;
   int core_reset_either_errors = 0;
 
-  // Check the last access against the core reset rule, and against the 15 ns limit for an access still waiting
+  // Check the last access against the core reset rule, and against the 15 ns limit for an access still waiting: the
+  // slave answers with its pready rise, which the master takes at the next pclk edge
   task automatic check_core_reset_access(input string name, input bit write, input logic [31:0] rdata, input bit error,
                                          input bit done, input logic [31:0] expected, input real assert_ns, input real ready_ns);
     apb_outcome_t outcome = core_reset_outcome(apb_start_ns, apb_end_ns, assert_ns, ready_ns);
@@ -1597,8 +1616,8 @@ module hatysa_tb;
       bench_fail($sformatf("%s never completed", name));
       return;
     end
-    if (apb_start_ns <= assert_ns + 15.0 && apb_end_ns > assert_ns + 15.0 && !error) begin
-      bench_fail($sformatf("%s still waiting 15 ns after rst_n fell completed %0.3f ns after it without pslverr", name, apb_end_ns - assert_ns));
+    if (apb_start_ns <= assert_ns + 15.0 && apb_answer_ns > assert_ns + 15.0 && !error) begin
+      bench_fail($sformatf("%s still waiting 15 ns after rst_n fell was answered %0.3f ns after it without pslverr", name, apb_answer_ns - assert_ns));
     end
     case (outcome)
       OUTCOME_NORMAL: begin

@@ -1,9 +1,9 @@
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -310,3 +310,55 @@
-        store, and a back-invalidate); a monitor in every run, which fails
-        with ``+keep_write_back_data``; the bench's memory side checks every
-        read against the newest version
+@@ -358,3 +358,55 @@
+        snoop port at that edge, so their verdict no longer depends on the
+        simulator's order.
+      - ``+test=random +seed=1`` at gate level; ``+test=write_back_race``
 +
 +ECO review
 +----------
@@ -127,7 +127,7 @@
  The response slot holds four 4-bit partial responses, stop ``n`` at bits
  ``4n+3:4n``. It trails its request by ``RESPONSE_LAG - 1`` = 4 cycles at every
  point of the ring, so a stop's partial response leaves it exactly
-@@ -391,6 +401,10 @@
+@@ -393,6 +403,10 @@
       - A retried request keeps its slot and meets the ordering point again a
         lap later, so a later request of the same cluster can be ordered
         first. Only the global order is promised.
@@ -138,7 +138,7 @@
     * - A request meets the in-flight table with too few free entries
       - It is retried, whatever its line, so the table never overflows.
     * - An ordered request hits a line in another stop's filter
-@@ -512,9 +526,9 @@
+@@ -516,9 +530,9 @@
     * - 0x100 + 0x40 n + 0x04
       - ``STOP_STATUS``
       - RO
@@ -150,7 +150,7 @@
     * - 0x100 + 0x40 n + 0x08
       - ``LOOKUP_COUNT``
       - RW
-@@ -541,6 +555,10 @@
+@@ -545,6 +559,10 @@
       - 0
       - cycles with this stop's hold request high
  

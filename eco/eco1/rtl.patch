@@ -1,8 +1,6 @@
-diff --git a/rtl/stop_config.sv b/rtl/stop_config.sv
-index 61e25b0..43c5f3b 100644
 --- a/rtl/stop_config.sv
 +++ b/rtl/stop_config.sv
-@@ -39,6 +39,9 @@ module stop_config #(
+@@ -39,6 +39,9 @@
    localparam logic [3:0] WORD_INJECT_COUNT = 4'h5;
    localparam logic [3:0] WORD_HOLD_REQUEST_CYCLES = 4'h6;
  
@@ -12,7 +10,7 @@ index 61e25b0..43c5f3b 100644
    logic [3:0]  word;
    logic        write_access;
    logic [31:0] lookup_count;
-@@ -137,6 +140,7 @@ module stop_config #(
+@@ -137,6 +140,7 @@
      status[0] = init_done;
      status[1] = hold_request;
      status[2 +: QUEUE_COUNT_WIDTH] = snoop_count;
@@ -20,11 +18,9 @@ index 61e25b0..43c5f3b 100644
    end
  
    always_comb begin
-diff --git a/rtl/stop_slot_logic.sv b/rtl/stop_slot_logic.sv
-index 5a4ba76..4151ad7 100644
 --- a/rtl/stop_slot_logic.sv
 +++ b/rtl/stop_slot_logic.sv
-@@ -28,7 +28,10 @@ module stop_slot_logic
+@@ -28,7 +28,10 @@
    assign last_stop = (stop_id == 2'd0);
    assign ordered = (slot_in.phase == PHASE_ORDERED);
    assign free_slot = own_slot && ((slot_in.phase == PHASE_DONE) || (ordered && last_stop));

@@ -1,5 +1,3 @@
-diff --git a/designs/hatysa.json b/designs/hatysa.json
-index 6eb0bbc..fb94547 100644
 --- a/designs/hatysa.json
 +++ b/designs/hatysa.json
 @@ -81,17 +81,17 @@
@@ -25,8 +23,6 @@ index 6eb0bbc..fb94547 100644
      ]
    },
    "spec": "doc/plan.rst",
-diff --git a/designs/ring_stop.json b/designs/ring_stop.json
-index 37392b7..142473d 100644
 --- a/designs/ring_stop.json
 +++ b/designs/ring_stop.json
 @@ -59,17 +59,17 @@
@@ -52,11 +48,9 @@ index 37392b7..142473d 100644
      ]
    },
    "spec": "doc/plan.rst",
-diff --git a/tb/hatysa_tb.sv b/tb/hatysa_tb.sv
-index 4c1f047..9bfbafa 100644
 --- a/tb/hatysa_tb.sv
 +++ b/tb/hatysa_tb.sv
-@@ -10,6 +10,7 @@ module hatysa_tb;
+@@ -10,6 +10,7 @@
    localparam int SETTLE_CYCLES = 200;
    localparam int APB_TIMEOUT = 400;
    localparam logic [31:0] ID_VALUE = 32'h4852_0100;
@@ -64,7 +58,7 @@ index 4c1f047..9bfbafa 100644
    localparam real PCLK_FIRST_RISE_NS = 1.7;
    localparam real PCLK_PERIOD_NS = 5.0;
  
-@@ -174,6 +175,9 @@ module hatysa_tb;
+@@ -174,6 +175,9 @@
    longint unsigned offer_cycle [STOP_COUNT];
    bit evict_outstanding = 0;
    bit pslverr_from_reset = 0;
@@ -74,7 +68,7 @@ index 4c1f047..9bfbafa 100644
    bit ignore_open_requests = 0;
    int give_up_checks = 0;
  
-@@ -184,6 +188,9 @@ module hatysa_tb;
+@@ -184,6 +188,9 @@
    longint unsigned ordered_by_owner [STOP_COUNT];
    longint unsigned stall_cycles = 0;
    logic [RESPONSE_WIDTH-1:0] response_of [STOP_COUNT][line_t];
@@ -84,7 +78,7 @@ index 4c1f047..9bfbafa 100644
    longint unsigned word_cycle_of [STOP_COUNT][line_t];
  
    // Lines each cluster holds, and the fills it still waits for
-@@ -801,6 +808,10 @@ module hatysa_tb;
+@@ -814,6 +821,10 @@
          response_of[word.owner][word.request.line_addr] = word.response;
          word_cycle_of[word.owner][word.request.line_addr] = cycle;
          check_holders(word);
@@ -95,7 +89,7 @@ index 4c1f047..9bfbafa 100644
          model.ordered_observed(word, cycle);
          fill_ordered(int'(word.owner), word.request.txn_id);
          request_taken(word);
-@@ -1158,6 +1169,7 @@ module hatysa_tb;
+@@ -1174,6 +1185,7 @@
      wait_cycles(30);
      measure(2000, count);
      $display("FIGURE ordered_per_kcycle %0d", count * 1000 / 2000);
@@ -103,7 +97,7 @@ index 4c1f047..9bfbafa 100644
  
      // Measure again once every set is full and each request back-invalidates
      while (ordered_seen < 2100) @(posedge clk);
-@@ -1851,11 +1863,19 @@ module hatysa_tb;
+@@ -1870,11 +1882,19 @@
            request_queue[owner][0] = head;
          end
          response_of[reader].delete(line);
@@ -124,7 +118,7 @@ index 4c1f047..9bfbafa 100644
              send(later_reader, later, REQ_READ_UNIQUE);
            end
          join_none
-@@ -2074,6 +2094,7 @@ module hatysa_tb;
+@@ -2093,6 +2113,7 @@
        apb_read(stop_register(1, OFFSET_STOP_STATUS), status[1]);
        $display("  STOP_STATUS 0 %h, 1 %h with both snoop sinks stopped", status[0], status[1]);
        if (!status[0][1] && !status[1][1]) bench_fail("neither stop with a stopped snoop sink requests a hold");
@@ -132,7 +126,7 @@ index 4c1f047..9bfbafa 100644
        if (status[0][7:2] == 0 || status[1][7:2] == 0 || !status[0][0] || !status[1][0]) bench_fail("a stop with a stopped snoop sink shows no queued snoops");
      end
      snoop_blocked[1] = 0;
-@@ -2083,7 +2104,7 @@ module hatysa_tb;
+@@ -2102,7 +2123,7 @@
      apb_read(ADDR_STATUS, value);
      if (value != 0) bench_fail($sformatf("STATUS %h at idle", value));
      apb_read(stop_register(1, OFFSET_STOP_STATUS), value);
@@ -141,7 +135,7 @@ index 4c1f047..9bfbafa 100644
      hold_confirmation();
    endtask
  
-@@ -2162,7 +2183,7 @@ module hatysa_tb;
+@@ -2181,7 +2202,7 @@
      expect_register(ADDR_MEM_STALL, 32'h0, "MEM_STALL_CYCLES");
      for (int s = 0; s < STOP_COUNT; s++) begin
        expect_register(stop_register(s, OFFSET_STOP_CTRL), 32'h1, $sformatf("STOP_CTRL %0d", s));
@@ -150,7 +144,7 @@ index 4c1f047..9bfbafa 100644
        for (int offset = 8; offset <= 24; offset += 4) begin
          expect_register(stop_register(s, 12'(offset)), 32'h0, $sformatf("stop %0d counter %h", s, offset));
        end
-@@ -2173,6 +2194,12 @@ module hatysa_tb;
+@@ -2192,6 +2213,12 @@
      expect_register(ADDR_ID, ID_VALUE, "ID after a write");
      apb_write(ADDR_CTRL, 32'hFFFF_FFFF);
      expect_register(ADDR_CTRL, 32'h1, "CTRL reserved bits");
@@ -163,7 +157,7 @@ index 4c1f047..9bfbafa 100644
      for (int s = 0; s < STOP_COUNT; s++) begin
        apb_write(stop_register(s, OFFSET_STOP_CTRL), 32'hFFFF_FFFE);
        expect_register(stop_register(s, OFFSET_STOP_CTRL), 32'h0, $sformatf("STOP_CTRL %0d reserved bits", s));
-@@ -3324,6 +3351,310 @@ module hatysa_tb;
+@@ -3343,6 +3370,310 @@
      wait_idle(5000, "victim lines");
    endtask
  
@@ -474,7 +468,7 @@ index 4c1f047..9bfbafa 100644
    // Run each test in a process of its own, started by its number, so that the simulator compiles the tests apart
    // rather than as one routine of many megabytes
    int current_test = -1;
-@@ -3460,6 +3791,18 @@ module hatysa_tb;
+@@ -3479,6 +3810,18 @@
      current_test = -1;
    end
  
@@ -493,7 +487,7 @@ index 4c1f047..9bfbafa 100644
    // Watchdog
    initial begin
      #80000;
-@@ -3510,6 +3853,9 @@ module hatysa_tb;
+@@ -3529,6 +3872,9 @@
      if ($test$plusargs("evict_outstanding")) evict_outstanding = 1;
      if ($test$plusargs("pslverr_from_reset")) pslverr_from_reset = 1;
      if ($test$plusargs("keep_write_back_data")) keep_write_back_data = 1;
@@ -503,7 +497,7 @@ index 4c1f047..9bfbafa 100644
  
      // Run each test of a comma-separated list, each from its own reset
      begin
-@@ -3548,6 +3894,8 @@ module hatysa_tb;
+@@ -3567,6 +3913,8 @@
            "victim_lines": test_number = 19;
            "apb_core_reset": test_number = 20;
            "write_back_race": test_number = 21;

@@ -1,6 +1,6 @@
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -315,8 +315,8 @@
+@@ -363,8 +363,8 @@
  ----------
  
  The ECOs were reviewed in the same way, first as a plan (rows E) and then as
@@ -11,7 +11,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -339,6 +339,58 @@
+@@ -387,6 +387,58 @@
         loaded clusters, and the testbench prints them. The marked-slot rule
         that keeps 1.0 is recorded as not taken.
       - ``+test=eco1_rates`` (rates and shares of revisions B and C)
@@ -70,7 +70,7 @@
     * - R-E4
       - The ECO 1 section said that no register changes and that ``ID`` still
         reads 0x4852_0100, which holds for revision B only. Revision B also
-@@ -350,6 +402,16 @@
+@@ -398,6 +450,16 @@
         reads ``STOP_STATUS.stepping`` (bit 8, reserved in A) as 1, a constant
         in the stop's read data, so the top is not touched.
       - ``+test=registers`` (``STOP_STATUS`` of every stop)
@@ -121,7 +121,7 @@
  Outline and the notch
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -377,25 +377,67 @@
+@@ -379,25 +379,67 @@
  Ordering and meeting cases
  --------------------------
  
@@ -195,7 +195,7 @@
     * - One cluster sends requests for different lines while the table is
         nearly full
       - A retried request keeps its slot and meets the ordering point again a
-@@ -482,8 +524,8 @@
+@@ -486,8 +528,8 @@
     * - 0x000
       - ``ID``
       - RO
@@ -206,7 +206,7 @@
     * - 0x004
       - ``CTRL``
       - RW
-@@ -497,6 +539,11 @@
+@@ -501,6 +543,11 @@
       - 0
       - bit 0 ``ring_hold``; bits 6:1 in-flight entries (0 to 32); bits 14:7
         buffered entries (0 to 128)
@@ -218,7 +218,7 @@
     * - 0x010
       - ``ORDERED_COUNT``
       - RW
-@@ -559,6 +606,40 @@
+@@ -563,6 +610,40 @@
  stop that fills only slots that arrive empty (Hatysa-RS specification, ECO 1),
  and 0 in the base design, in which the bit is reserved.
  
@@ -259,7 +259,7 @@
  An APB access takes a few ``pclk`` cycles to cross into the core domain and
  back, so ``apb_pready`` is low for a variable number of cycles. Accesses have no
  side effect on reads.
-@@ -572,11 +653,12 @@
+@@ -576,11 +657,12 @@
     * - Event
       - Outcome
     * - ``rst_n`` asserted

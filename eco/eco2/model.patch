@@ -1,5 +1,3 @@
-diff --git a/model/model.mk b/model/model.mk
-index 1b4285f..72fcb3e 100644
 --- a/model/model.mk
 +++ b/model/model.mk
 @@ -2,7 +2,7 @@
@@ -11,7 +9,7 @@ index 1b4285f..72fcb3e 100644
  MODEL_CC ?= cc
  MODEL_CPP ?= cpp
  
-@@ -21,6 +21,9 @@ $(MODEL_BUILD)/%.m: model/%.m model/stop_common.m
+@@ -21,6 +21,9 @@
  	@mkdir -p $(MODEL_BUILD)
  	$(MODEL_CPP) -x c -P -traditional-cpp -undef -nostdinc -o $@ $<
  
@@ -21,10 +19,7 @@ index 1b4285f..72fcb3e 100644
  # Generate each verifier with a pinned thread count
  $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
  	rumur --threads $(MODEL_THREADS) --output $@ $<
-diff --git a/model/ring_messages_eco2.m b/model/ring_messages_eco2.m
-new file mode 100644
-index 0000000..90cf965
---- /dev/null
+--- a/model/ring_messages_eco2.m
 +++ b/model/ring_messages_eco2.m
 @@ -0,0 +1,1002 @@
 +-- Ring message model, ECO 2
@@ -1029,10 +1024,7 @@ index 0000000..90cf965
 +      clusters[c].lines[l].state = CACHE_SHARED -> clusters[c].lines[l].version = latest[l]
 +    end
 +  end;
-diff --git a/model/ring_readers_eco2.m b/model/ring_readers_eco2.m
-new file mode 100644
-index 0000000..8e4fd7d
---- /dev/null
+--- a/model/ring_readers_eco2.m
 +++ b/model/ring_readers_eco2.m
 @@ -0,0 +1,13 @@
 +-- Ring message model, ECO 2 reader streams

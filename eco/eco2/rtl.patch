@@ -1,8 +1,6 @@
-diff --git a/rtl/hatysa.sv b/rtl/hatysa.sv
-index c5ce687..ce5d403 100644
 --- a/rtl/hatysa.sv
 +++ b/rtl/hatysa.sv
-@@ -79,6 +79,8 @@ module hatysa
+@@ -79,6 +79,8 @@
    logic [STOP_COUNT-1:0]               cfg_ack;
    logic [STOP_COUNT-1:0][31:0]         cfg_rdata;
    logic                                order_enable;
@@ -11,7 +9,7 @@ index c5ce687..ce5d403 100644
    logic                                table_low;
    logic                                table_match;
    logic [LINE_ADDR_WIDTH-1:0]          lookup_addr;
-@@ -146,9 +148,11 @@ module hatysa
+@@ -146,9 +148,11 @@
      .ring_req_out     (order_req),
      .ring_rsp_out     (order_rsp),
      .order_enable     (order_enable),
@@ -23,7 +21,7 @@ index c5ce687..ce5d403 100644
      .pending_alloc    (pending_alloc),
      .alloc_valid      (alloc_valid),
      .alloc_entry      (alloc_entry),
-@@ -163,6 +167,7 @@ module hatysa
+@@ -163,6 +167,7 @@
      .rst_n            (core_rst_n),
      .scan_en          (scan_en),
      .lookup_addr      (lookup_addr),
@@ -31,7 +29,7 @@ index c5ce687..ce5d403 100644
      .table_match      (table_match),
      .table_low        (table_low),
      .pending_alloc    (pending_alloc),
-@@ -249,19 +254,20 @@ module hatysa
+@@ -249,19 +254,20 @@
    );
  
    top_registers u_registers (
@@ -65,11 +63,9 @@ index c5ce687..ce5d403 100644
    );
  
    // Pass the ring through the stops, last stop 0
-diff --git a/rtl/top_inflight_table.sv b/rtl/top_inflight_table.sv
-index 44b27b9..c069164 100644
 --- a/rtl/top_inflight_table.sv
 +++ b/rtl/top_inflight_table.sv
-@@ -7,6 +7,7 @@ module top_inflight_table
+@@ -7,6 +7,7 @@
    input  logic                                   rst_n,
    input  logic                                   scan_en,
    input  logic [LINE_ADDR_WIDTH-1:0]             lookup_addr,
@@ -77,7 +73,7 @@ index 44b27b9..c069164 100644
    output logic                                   table_match,
    output logic                                   table_low,
    input  logic                                   pending_alloc,
-@@ -86,7 +87,12 @@ module top_inflight_table
+@@ -86,7 +87,12 @@
      assign entry_response[i] = response_q;
  
      // Compare every entry until it leaves, completed or not
@@ -91,11 +87,9 @@ index 44b27b9..c069164 100644
  
    end
  
-diff --git a/rtl/top_ordering_point.sv b/rtl/top_ordering_point.sv
-index f0ebeeb..4ef29af 100644
 --- a/rtl/top_ordering_point.sv
 +++ b/rtl/top_ordering_point.sv
-@@ -12,9 +12,11 @@ module top_ordering_point
+@@ -12,9 +12,11 @@
    output logic [SLOT_WIDTH-1:0]      ring_req_out,
    output logic [RESPONSE_WIDTH-1:0]  ring_rsp_out,
    input  logic                       order_enable,
@@ -107,7 +101,7 @@ index f0ebeeb..4ef29af 100644
    output logic                       pending_alloc,
    output logic                       alloc_valid,
    output logic [REQ_WIDTH+1:0]       alloc_entry,
-@@ -38,6 +40,16 @@ module top_ordering_point
+@@ -38,6 +40,16 @@
    logic                      out_new_order_q;
    logic [CAPTURE_STAGES-1:0] capture_delay_q;
    logic                      bypass_match;
@@ -124,7 +118,7 @@ index f0ebeeb..4ef29af 100644
    logic                      collision;
    logic                      unordered;
    logic                      may_order;
-@@ -70,10 +82,20 @@ module top_ordering_point
+@@ -70,10 +82,20 @@
    assign unordered = in_slot_q.phase == PHASE_UNORDERED;
    assign may_order = unordered && order_enable && !table_low;
  
@@ -148,7 +142,7 @@ index f0ebeeb..4ef29af 100644
  
    // Order the slot, or leave it unordered so that it is retried on its next lap
    assign order = may_order && !collision;
-@@ -100,6 +122,34 @@ module top_ordering_point
+@@ -100,6 +122,34 @@
  
    assign ring_req_out = out_slot_q;
  
@@ -183,11 +177,9 @@ index f0ebeeb..4ef29af 100644
    // Start every response slot empty
    assign ring_rsp_out = '0;
  
-diff --git a/rtl/top_registers.sv b/rtl/top_registers.sv
-index c45390a..be6aa30 100644
 --- a/rtl/top_registers.sv
 +++ b/rtl/top_registers.sv
-@@ -13,20 +13,23 @@ module top_registers (
+@@ -13,20 +13,23 @@
    input  logic        ordered_event,
    input  logic        retried_event,
    input  logic        stall_event,
@@ -213,7 +205,7 @@ index c45390a..be6aa30 100644
    logic [31:0] ordered_count_q;
    logic [31:0] retry_count_q;
    logic [31:0] hold_cycles_q;
-@@ -44,6 +47,15 @@ module top_registers (
+@@ -44,6 +47,15 @@
      end
    end
  
@@ -229,7 +221,7 @@ index c45390a..be6aa30 100644
    // Count events; any write clears the counter
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -75,20 +87,22 @@ module top_registers (
+@@ -75,20 +87,22 @@
      end
    end
  

@@ -1,5 +1,3 @@
-diff --git a/designs/hatysa.json b/designs/hatysa.json
-index fb94547..7bc10b4 100644
 --- a/designs/hatysa.json
 +++ b/designs/hatysa.json
 @@ -91,7 +91,7 @@
@@ -11,11 +9,9 @@ index fb94547..7bc10b4 100644
      ]
    },
    "spec": "doc/plan.rst",
-diff --git a/tb/hatysa_ref.sv b/tb/hatysa_ref.sv
-index 6f5d369..7ad3f95 100644
 --- a/tb/hatysa_ref.sv
 +++ b/tb/hatysa_ref.sv
-@@ -92,6 +92,22 @@ package hatysa_ref_pkg;
+@@ -92,6 +92,22 @@
      longint unsigned cycle;
    endclass
  
@@ -38,7 +34,7 @@ index 6f5d369..7ad3f95 100644
    class ring_model;
  
      int errors;
-@@ -124,9 +140,19 @@ package hatysa_ref_pkg;
+@@ -124,9 +140,19 @@
      longint unsigned ambiguous_count;
      int last_order_tag;
  
@@ -60,7 +56,7 @@ index 6f5d369..7ad3f95 100644
  
      // Responses of the last ordered requests, for directed checks
      mem_req_t last_word;
-@@ -136,6 +162,7 @@ package hatysa_ref_pkg;
+@@ -136,6 +162,7 @@
        errors = 0;
        messages = 0;
        verbose = 0;
@@ -68,7 +64,7 @@ index 6f5d369..7ad3f95 100644
        reset();
      endfunction
  
-@@ -167,8 +194,12 @@ package hatysa_ref_pkg;
+@@ -167,8 +194,12 @@
          update_count[s] = 0;
        end
        words.delete();
@@ -82,7 +78,7 @@ index 6f5d369..7ad3f95 100644
        blocking_snoops = 0;
        ordered_count = 0;
        ambiguous_count = 0;
-@@ -250,10 +281,86 @@ package hatysa_ref_pkg;
+@@ -250,10 +281,86 @@
        record = new();
        record.request = request;
        record.cycle = cycle;
@@ -169,7 +165,7 @@ index 6f5d369..7ad3f95 100644
      function bit is_outstanding(int cluster, logic [7:0] txn);
        return outstanding[cluster].exists(int'(txn));
      endfunction
-@@ -348,12 +455,11 @@ package hatysa_ref_pkg;
+@@ -348,12 +455,11 @@
          for (int s = 0; s < STOP_COUNT; s++) $display("TRACE   stop %0d may hold %b", s, possible(s, line, cycle, 0, 2'd0, 8'd0));
        end
  
@@ -186,11 +182,9 @@ index 6f5d369..7ad3f95 100644
  
        // Check the order tag
        if (int'(word.order_tag) != int'(ordered_count % 16)) begin
-diff --git a/tb/hatysa_tb.sv b/tb/hatysa_tb.sv
-index 9bfbafa..7bbf824 100644
 --- a/tb/hatysa_tb.sv
 +++ b/tb/hatysa_tb.sv
-@@ -9,7 +9,7 @@ module hatysa_tb;
+@@ -9,7 +9,7 @@
    localparam int READY_LIMIT = 270;
    localparam int SETTLE_CYCLES = 200;
    localparam int APB_TIMEOUT = 400;
@@ -199,7 +193,7 @@ index 9bfbafa..7bbf824 100644
    localparam logic [31:0] STOP_STATUS_IDLE = 32'h0000_0101;
    localparam real PCLK_FIRST_RISE_NS = 1.7;
    localparam real PCLK_PERIOD_NS = 5.0;
-@@ -18,6 +18,7 @@ module hatysa_tb;
+@@ -18,6 +18,7 @@
    localparam logic [11:0] ADDR_ID = 12'h000;
    localparam logic [11:0] ADDR_CTRL = 12'h004;
    localparam logic [11:0] ADDR_STATUS = 12'h008;
@@ -207,7 +201,7 @@ index 9bfbafa..7bbf824 100644
    localparam logic [11:0] ADDR_ORDERED = 12'h010;
    localparam logic [11:0] ADDR_RETRY = 12'h014;
    localparam logic [11:0] ADDR_HOLD = 12'h018;
-@@ -178,6 +179,8 @@ module hatysa_tb;
+@@ -178,6 +179,8 @@
    bit keep_order_enable = 0;
    bit split_pairs = 0;
    bit rate_reads = 0;
@@ -216,7 +210,7 @@ index 9bfbafa..7bbf824 100644
    bit ignore_open_requests = 0;
    int give_up_checks = 0;
  
-@@ -794,6 +797,11 @@ module hatysa_tb;
+@@ -807,6 +810,11 @@
      end
    end
  
@@ -228,7 +222,7 @@ index 9bfbafa..7bbf824 100644
    // Memory side
    always @(posedge clk) begin
      mem_req_t word;
-@@ -1198,6 +1206,11 @@ module hatysa_tb;
+@@ -1214,6 +1222,11 @@
    // Entries in use at which the ordering point retries: all but the ring length plus the response lag
    localparam int RETRY_USED_LIMIT = 32 - (RING_LENGTH + RESPONSE_LAG);
  
@@ -240,7 +234,7 @@ index 9bfbafa..7bbf824 100644
    bit status_watching = 0;
    int most_in_flight = 0;
  
-@@ -2176,6 +2189,7 @@ module hatysa_tb;
+@@ -2195,6 +2208,7 @@
      start_up();
      expect_register(ADDR_ID, ID_VALUE, "ID");
      expect_register(ADDR_CTRL, 32'h1, "CTRL");
@@ -248,7 +242,7 @@ index 9bfbafa..7bbf824 100644
      expect_register(ADDR_STATUS, 32'h0, "STATUS");
      expect_register(ADDR_ORDERED, 32'h0, "ORDERED_COUNT");
      expect_register(ADDR_RETRY, 32'h0, "RETRY_COUNT");
-@@ -2195,6 +2209,26 @@ module hatysa_tb;
+@@ -2214,6 +2228,26 @@
      apb_write(ADDR_CTRL, 32'hFFFF_FFFF);
      expect_register(ADDR_CTRL, 32'h1, "CTRL reserved bits");
  
@@ -275,7 +269,7 @@ index 9bfbafa..7bbf824 100644
      // Check that stepping stays 1 in every stop whatever is written
      for (int s = 0; s < STOP_COUNT; s++) begin
        apb_write(stop_register(s, OFFSET_STOP_STATUS), (s % 2 == 0) ? 32'h0 : 32'hFFFF_FFFF);
-@@ -2208,7 +2242,7 @@ module hatysa_tb;
+@@ -2227,7 +2261,7 @@
      end
      for (int i = 0; i < 7; i++) begin
        logic [11:0] unmapped;
@@ -284,7 +278,7 @@ index 9bfbafa..7bbf824 100644
                   (i == 4) ? 12'h13C : (i == 5) ? 12'h200 : 12'hFFC;
        apb_write(unmapped, 32'hA5A5_A5A5);
        expect_register(unmapped, 32'h0, "unmapped address");
-@@ -3655,6 +3689,411 @@ module hatysa_tb;
+@@ -3674,6 +3708,411 @@
      reset_rates();
    endtask
  
@@ -696,7 +690,7 @@ index 9bfbafa..7bbf824 100644
    // Run each test in a process of its own, started by its number, so that the simulator compiles the tests apart
    // rather than as one routine of many megabytes
    int current_test = -1;
-@@ -3803,6 +4242,18 @@ module hatysa_tb;
+@@ -3822,6 +4261,18 @@
      current_test = -1;
    end
  
@@ -715,7 +709,7 @@ index 9bfbafa..7bbf824 100644
    // Watchdog
    initial begin
      #80000;
-@@ -3856,6 +4307,8 @@ module hatysa_tb;
+@@ -3875,6 +4326,8 @@
      if ($test$plusargs("keep_order_enable")) keep_order_enable = 1;
      if ($test$plusargs("split_pairs")) split_pairs = 1;
      if ($test$plusargs("rate_reads")) rate_reads = 1;
@@ -724,7 +718,7 @@ index 9bfbafa..7bbf824 100644
  
      // Run each test of a comma-separated list, each from its own reset
      begin
-@@ -3896,6 +4349,8 @@ module hatysa_tb;
+@@ -3915,6 +4368,8 @@
            "write_back_race": test_number = 21;
            "eco1_rates": test_number = 22;
            "eco1_own_free": test_number = 23;
