@@ -35,7 +35,7 @@
 -      "+test=core_reset",
 +      "+test=stall,bank_budget",
 +      "+test=share,core_reset",
-       "+test=apb_reset,alloc_window,confirm_leak,fill_overtake,hold_capture,evict_race,victim_entries,evict_pending,victim_unique,victim_lines",
+       "+test=apb_reset,alloc_window,confirm_leak,fill_overtake,hold_capture,evict_race,victim_entries,evict_pending,victim_unique,victim_lines,write_back_race",
        "+test=victim",
        "+test=hold",
        "+test=registers",
