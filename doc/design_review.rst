@@ -315,11 +315,12 @@ Gate-level runs of the bench
 ----------------------------
 
 The sign-off's gate-level runs of the top (synthesis and final netlists, four
-initial states each) met two cases that the register-transfer runs had not:
-the netlist runs do not follow the RTL runs cycle for cycle (the same seed
-drains a few cycles earlier or later; the cause of that was not traced). Both
-were faults of the bench or of the interface's wording; the design was not
-changed.
+initial states each) met two cases that the register-transfer runs had not.
+The netlist runs do not repeat the RTL runs' stimulus: the bench's processes
+draw from one random stream in an order that each simulator build chooses, so
+its ready choices part from the RTL run's after a few hundred cycles. Both
+cases were faults of the bench or of the interface's wording; the design was
+not changed.
 
 .. list-table::
    :header-rows: 1

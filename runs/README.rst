@@ -269,3 +269,15 @@ the paths or reports behind it, is in the file named in the first column.
      - 0
      - 2,378
      - 13,475
+   * - ``13_release_r1.rst`` (R1)
+     - ring_stop, hatysa
+     - release run from a clean checkout of 91a63c6: ring_stop SIGNOFF PASS
+       under the release bars (layout as S9); the top failed its gate-level
+       simulation on two bench faults and the run was stopped
+     - +20.2
+     - 0
+     - +10.5 at FF
+     -
+     - 0
+     - 3,024
+     - 20,123

@@ -1,6 +1,6 @@
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -358,3 +358,55 @@
+@@ -359,3 +359,55 @@
         snoop port at that edge, so their verdict no longer depends on the
         simulator's order.
       - ``+test=random +seed=1`` at gate level; ``+test=write_back_race``

@@ -1,6 +1,6 @@
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -363,8 +363,8 @@
+@@ -364,8 +364,8 @@
  ----------
  
  The ECOs were reviewed in the same way, first as a plan (rows E) and then as
@@ -11,7 +11,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -387,6 +387,58 @@
+@@ -388,6 +388,58 @@
         loaded clusters, and the testbench prints them. The marked-slot rule
         that keeps 1.0 is recorded as not taken.
       - ``+test=eco1_rates`` (rates and shares of revisions B and C)
@@ -70,7 +70,7 @@
     * - R-E4
       - The ECO 1 section said that no register changes and that ``ID`` still
         reads 0x4852_0100, which holds for revision B only. Revision B also
-@@ -398,6 +450,16 @@
+@@ -399,6 +451,16 @@
         reads ``STOP_STATUS.stepping`` (bit 8, reserved in A) as 1, a constant
         in the stop's read data, so the top is not touched.
       - ``+test=registers`` (``STOP_STATUS`` of every stop)
