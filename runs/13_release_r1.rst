@@ -140,6 +140,25 @@ Checks of the fix
   its bench's list (commit 2434506), and ``ring_stop_eco1`` and
   ``hatysa_eco2`` were run with that list in place: every item passed again.
 
+The release bars on the working build
+-------------------------------------
+
+``signoff run signoff/hatysa.toml --release`` on the working build (commit
+88aa63a, the layouts of the clean run) passed 28 checks, gatesim 24 of 24 and
+mutants 2 of 2 among them, and failed two: ``levels`` ("ring_stop: no run of
+its own has judged this GDS") and ``record`` (``power_mw`` 20.134 against
+254.57). The working build holds no whole run of the ring stop under
+``build/signoff``, which the levels check reads, and without it the top's
+power leaves out the four ring stops (4 x 58.6 mW in run S9; 20.1 + 234.4 =
+254.5 mW). In ``make signoff`` each partition's whole run comes before its
+top's, as in runs S9 and T15, so these two failures are the working build's
+and not expected in the release run. The same kind of run of
+``hatysa_eco2`` (revision C) passed 29 checks, lock 2 of 2, frozen 7 of 7,
+gatesim 24 of 24 and mutants 2 of 2 among them, and failed the same two for
+the same reason (``power_mw`` 20.077 against 253.8, with 4 x 58.4 mW of
+``ring_stop_eco1`` in run E4 left out). ``ring_stop_eco1`` and
+``hatysa_eco1`` were not run under the release bars.
+
 Why the gate-level runs differ from the RTL runs
 ------------------------------------------------
 
