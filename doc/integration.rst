@@ -258,6 +258,10 @@ final layouts that ``make backend-hatysa``, ``make backend-hatysa_eco1`` and
 ``make backend-hatysa_eco2`` build. Revision C's ring stop files are those of
 revision B.
 
+Release 1.0 is commit 59383b1 of the Hatysa-RS repository: its release run
+(R2) signed off every level of the three revisions and built and checked
+these views from a clean checkout.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 14 52

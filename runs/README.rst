@@ -281,3 +281,15 @@ the paths or reports behind it, is in the file named in the first column.
      - 0
      - 3,024
      - 20,123
+   * - ``14_release.rst`` (R2)
+     - all five levels
+     - release run from a clean checkout of 59383b1 (release 1.0): SIGNOFF
+       PASS under the release bars at every level, own checks and hand-off
+       views passed; every final DEF equal to the clean run of 0a3e8ce
+     - +20.2 (``ring_stop``), +26.6 (``hatysa``), +24.1 (``hatysa_eco2``)
+     - 0
+     - +10.5, +8.9, +8.3 at FF
+     - as S9, T15 and C2
+     - 0
+     - 3,024; 2,329; 2,378
+     - 20,123; 12,996; 13,475
