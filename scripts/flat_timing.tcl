@@ -75,18 +75,19 @@ foreach copy $copies {
 puts "Reading $::env(TOP_SPEF) for the top"
 read_spef $::env(TOP_SPEF)
 
+# Widen the derate on the filter SRAMs
+# The partition's constraints give its 256x34 SRAMs, which have a typical view only, twice the cells'
+# derate. The base's top constraints do not name them, so the flat run adds it ahead of the constraints,
+# which replace it where they derate these SRAMs themselves.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x34]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x34]
+
 # Read the constraints with the built tree's latency
 set ::clock_tree_built 1
 foreach sdc $::env(SDC) {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-
-# Widen the derate on the filter SRAMs
-# The partition's constraints give its 256x34 SRAMs, which have a typical view only, twice the cells'
-# derate. The top's constraints do not name them, so the flat run adds it.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x34]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x34]
 
 # Check the parasitic annotation of every driver that has a load
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}

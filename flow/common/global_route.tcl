@@ -18,6 +18,12 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+
+# Repair what hold misses are left to a smaller margin, where the settings give one. An endpoint whose setup and hold
+# windows leave less than the full margin is otherwise left missing hold.
+if {[info exists hold_floor_margin]} {
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_floor_margin
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -1,6 +1,9 @@
 # Open a stage
 
 source $::env(FLOW_DIR)/settings.tcl
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+    source $::env(LEVEL_SETTINGS)
+}
 source $::env(ROUTER_HOOKS)
 set_thread_count $::env(THREADS)
 

@@ -20,7 +20,7 @@ HATYSA_FINAL := $(HATYSA)/final
 HATYSA_CORNER_ENV := $(HATYSA_ENV) SLOW_LIB_FILES="$(HATYSA_SLOW_LIBS)" TYPICAL_LIB_FILES="$(HATYSA_TYPICAL_LIBS)" \
     FAST_LIB_FILES="$(HATYSA_FAST_LIBS)"
 HATYSA_BACKEND_STAGE := flow/common/open_corners.tcl flow/common/report_timing.tcl flow/common/save.tcl \
-    $(HATYSA_FLOW)/settings.tcl $(HATYSA_SDC) $(RING_STOP_SLOW_LIB) $(RING_STOP_FAST_LIB) $(HATYSA_TOOL_SETTINGS) $(ROUTER_HOOKS)
+    $(HATYSA_FLOW)/settings.tcl $(HATYSA_SETTINGS) $(HATYSA_SDC) $(SDC_INCLUDES) $(RING_STOP_SLOW_LIB) $(RING_STOP_FAST_LIB) $(HATYSA_TOOL_SETTINGS) $(ROUTER_HOOKS)
 
 .PHONY: route-hatysa final-hatysa gds-hatysa views-hatysa picture-routed-hatysa backend-hatysa
 route-hatysa: $(HATYSA)/12_route.odb

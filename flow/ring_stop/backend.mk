@@ -14,7 +14,7 @@ RING_STOP_VIEWS := $(RING_STOP)/views
 RING_STOP_CORNER_ENV := $(RING_STOP_ENV) SLOW_LIB_FILES="$(SLOW_LIBS) $(MACRO_LIBS)" \
     TYPICAL_LIB_FILES="$(TYPICAL_LIBS) $(MACRO_LIBS)" FAST_LIB_FILES="$(FAST_LIBS) $(MACRO_LIBS)"
 BACKEND_STAGE := flow/common/open_corners.tcl flow/common/report_timing.tcl flow/common/save.tcl \
-    $(RING_STOP_FLOW)/settings.tcl $(RING_STOP_SDC) $(ROUTER_HOOKS)
+    $(RING_STOP_FLOW)/settings.tcl $(RING_STOP_SETTINGS) $(RING_STOP_SDC) $(SDC_INCLUDES) $(ROUTER_HOOKS)
 
 .PHONY: route-ring_stop final-ring_stop gds-ring_stop views-ring_stop picture-routed-ring_stop backend-ring_stop
 route-ring_stop: $(RING_STOP)/11_route.odb
@@ -67,7 +67,7 @@ $(RING_STOP_FINAL)/ring_stop.gds: $(RING_STOP_FINAL)/ring_stop.def flow/common/g
 
 # Views for the top, one corner a session. The timing models are written from the constraints without their driving
 # cells, which would otherwise count into every arc.
-$(RING_STOP_VIEWS)/ring_stop_func.sdc: $(RING_STOP_SDC)
+$(RING_STOP_VIEWS)/ring_stop_func.sdc: $(RING_STOP_SDC) $(SDC_INCLUDES)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 

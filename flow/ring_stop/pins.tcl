@@ -1,5 +1,12 @@
 # Ring stop pin placement
 
+# Copy the pins of the layout that PIN_SOURCE_DEF names, which keeps a speed grade pin-compatible with the base
+if {[info exists ::env(PIN_SOURCE_DEF)]} {
+    source $::env(COMMON_DIR)/copy_pins.tcl
+    copy_pins $::env(PIN_SOURCE_DEF)
+    return
+}
+
 # Name the port groups
 proc port_names {patterns} {
     set names {}
