@@ -51,8 +51,8 @@ RING_STOP_RTL ?= rtl/hatysa_pkg.sv $(sort $(wildcard rtl/ring_stop*.sv rtl/stop_
     rtl/sram_256x34.sv rtl/clock_gate.sv rtl/sync_2ff.sv
 RING_STOP_SDC := constraints/ring_stop_func.sdc
 RING_STOP_NETLIST := $(RING_STOP)/synth/ring_stop.v
-COMMON_STAGE := flow/common/open.tcl flow/common/save.tcl $(RING_STOP_FLOW)/settings.tcl $(RING_STOP_SDC) $(ROUTER_HOOKS)
-RING_STOP_ENV := DESIGN=ring_stop FLOW_DIR=$(RING_STOP_FLOW) COMMON_DIR=flow/common PLATFORM_DIR=$(PLATFORM_DIR) \
+COMMON_STAGE := flow/common/open.tcl flow/common/save.tcl $(RING_STOP_FLOW)/settings.tcl $(RING_STOP_SETTINGS) $(RING_STOP_SDC) $(SDC_INCLUDES) $(ROUTER_HOOKS)
+RING_STOP_ENV := $(if $(RING_STOP_SETTINGS),LEVEL_SETTINGS=$(RING_STOP_SETTINGS) )$(if $(RING_STOP_PIN_SOURCE),PIN_SOURCE_DEF=$(RING_STOP_PIN_SOURCE) )DESIGN=ring_stop FLOW_DIR=$(RING_STOP_FLOW) COMMON_DIR=flow/common PLATFORM_DIR=$(PLATFORM_DIR) \
     LIB_FILES="$(SLOW_LIBS) $(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SDC=$(RING_STOP_SDC) \
     DONT_USE="$(DONT_USE)" THREADS=$(THREADS)
 
@@ -62,7 +62,7 @@ place-ring_stop: $(RING_STOP)/place/ring_stop.def $(RING_STOP)/placed_check.pass
 picture-ring_stop: $(RING_STOP)/ring_stop_placed.png
 
 $(RING_STOP)/synth.sum: FORCE
-	$(call refresh-sum,$(RING_STOP_RTL) $(RING_STOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(DONT_USE) $(SYNTH_LEAK_PRICE))
+	$(call refresh-sum,$(RING_STOP_RTL) $(RING_STOP_SDC) $(SDC_INCLUDES) $(SYNTH_SCRIPT) tools/tools.mk,$(DONT_USE) $(SYNTH_LEAK_PRICE))
 
 $(RING_STOP_NETLIST): $(RING_STOP)/synth.sum
 	$(call synthesize,ring_stop,$(RING_STOP)/synth,$(RING_STOP_RTL),$(RING_STOP_SDC))
@@ -78,10 +78,10 @@ $(RING_STOP)/$(1).odb: $(RING_STOP)/$(1).sum
 	$(RING_STOP_ENV) STAGE_INPUT=$(3) STAGE_OUTPUT=$$@ $$(call layout,$(2),$(RING_STOP)/logs/$(1).log)
 endef
 
-$(eval $(call ring-stop-stage,2_floorplan,$(RING_STOP_FLOW)/floorplan.tcl,$(RING_STOP_NETLIST),$(RING_STOP_FLOW)/macros.tcl $(RING_STOP_FLOW)/pins.tcl))
+$(eval $(call ring-stop-stage,2_floorplan,$(RING_STOP_FLOW)/floorplan.tcl,$(RING_STOP_NETLIST),$(RING_STOP_FLOW)/macros.tcl $(RING_STOP_FLOW)/pins.tcl $(RING_STOP_PIN_SOURCE:%=flow/common/copy_pins.tcl %)))
 $(eval $(call ring-stop-stage,3_grid,$(RING_STOP_FLOW)/grid.tcl,$(RING_STOP)/2_floorplan.odb))
 $(eval $(call ring-stop-stage,4_scan,flow/common/scan_swap.tcl,$(RING_STOP)/3_grid.odb))
-$(eval $(call ring-stop-stage,5_global,flow/common/global_place.tcl,$(RING_STOP)/4_scan.odb))
+$(eval $(call ring-stop-stage,5_global,flow/common/global_place.tcl,$(RING_STOP)/4_scan.odb,flow/common/balance_registers.tcl))
 $(eval $(call ring-stop-stage,6_stitch,flow/common/scan_stitch.tcl,$(RING_STOP)/5_global.odb))
 $(eval $(call ring-stop-stage,7_resize,flow/common/resize.tcl,$(RING_STOP)/6_stitch.odb))
 $(eval $(call ring-stop-stage,8_detail,flow/common/detail_place.tcl,$(RING_STOP)/7_resize.odb))
@@ -193,8 +193,86 @@ bench-hatysa_eco2: $(HATYSA_ECO2)/hatysa.json
 ci: bench-hatysa bench-ring_stop bench-ring_stop_eco1 bench-hatysa_eco2 ci-ring_stop early-ring_stop early-hatysa check-floorplan-bad route-overflow-bad \
     scan-shift-ring_stop reset-x-ring_stop reset-x-hatysa sram-test check-targets-bad
 
+# Speed grade D: revision A's RTL laid out again for a 1.25 GHz core clock, in folders and with constraints of its
+# own. A target with the grade's level name, such as backend-ring_stop_1250, runs the base's rule on them.
+# The grade copies the base's pins from the base's floorplans, which are built first.
+GRADE_D := RING_STOP=build/ring_stop_1250 RING_STOP_SDC=constraints/ring_stop_1250_func.sdc \
+    HATYSA=build/hatysa_1250 HATYSA_SDC=constraints/hatysa_1250_func.sdc SDC_INCLUDES=constraints/sram_derates.sdc \
+    RING_STOP_PIN_SOURCE=$(RING_STOP)/2_floorplan.def HATYSA_PIN_SOURCE=$(HATYSA)/2_floorplan.def \
+    HATYSA_SETTINGS=flow/hatysa/settings_1250.tcl
+
+$(RING_STOP)/2_floorplan.def: $(RING_STOP)/2_floorplan.odb
+	@test -f $@
+
+$(HATYSA)/2_floorplan.def: $(HATYSA)/2_floorplan.odb
+	@test -f $@
+
+%-ring_stop_1250: FORCE
+	$(MAKE) $(RING_STOP)/2_floorplan.def
+	$(MAKE) $(GRADE_D) $*-ring_stop
+
+%-hatysa_1250: FORCE
+	$(MAKE) $(RING_STOP)/2_floorplan.def $(HATYSA)/2_floorplan.def
+	$(MAKE) $(GRADE_D) $*-hatysa
+
+# Files of the grade's folders that no rule here names, such as its parasitics, are made the same way. A floorplan
+# made this way needs the base's floorplans to be there already.
+build/ring_stop_1250/%:
+	$(MAKE) $(GRADE_D) $@
+
+build/hatysa_1250/%:
+	$(MAKE) $(GRADE_D) $@
+
+# Sign-off's early checks of the grade's constraints, on the partition's stitched placement and on the top's netlist
+# with the partition as a black box
+.PHONY: early-ring_stop_1250 early-hatysa_1250
+early-ring_stop_1250: build/ring_stop_1250/ring_stop.json
+	$(MAKE) $(RING_STOP)/2_floorplan.def
+	$(MAKE) $(GRADE_D) build/ring_stop_1250/6_stitch.odb
+	signoff run signoff/ring_stop_1250.toml --early build/ring_stop_1250/6_stitch.def --out build/signoff/ring_stop_1250.early
+
+early-hatysa_1250: build/hatysa_1250/ci_synth/hatysa.v build/hatysa_1250/hatysa.json
+	signoff run signoff/hatysa_1250.toml --early $< -D ring_stop_views=build/hatysa_1250/no_views \
+	    --out build/signoff/hatysa_1250.early
+
+# Design descriptions of the grade's levels for sign-off: the base's, with the grade's clock and constraints
+GRADE_D_DESIGNS := build/ring_stop_1250/ring_stop.json build/hatysa_1250/hatysa.json
+
+build/ring_stop_1250/ring_stop.json: designs/ring_stop.json
+	@mkdir -p $(@D)
+	sed -e 's/"\(period\|target\)_ns": 0.888/"\1_ns": 0.8/' -e 's#constraints/ring_stop_func.sdc#constraints/ring_stop_1250_func.sdc#' $< > $@
+	! cmp -s $< $@
+
+build/hatysa_1250/hatysa.json: designs/hatysa.json
+	@mkdir -p $(@D)
+	sed -e 's/"\(period\|target\)_ns": 0.888/"\1_ns": 0.8/' -e 's#constraints/hatysa_func.sdc#constraints/hatysa_1250_func.sdc#' $< > $@
+	! cmp -s $< $@
+
+# The grade's own checks: its abstracts' pins against the base's, then the base's checks on its layouts
+GRADE_D_CHECKS := CHECKS=build/checks_1250 FLAT_TIMING=build/flat_timing_1250 TARGETS_CHECK=build/targets_1250 \
+    IR_PARTITION_LEVEL=ring_stop_1250 IR_TOP_LEVEL=hatysa_1250
+.PHONY: checks-1250 check-pins-1250 same-pins-bad
+checks-1250: check-pins-1250
+	$(MAKE) $(GRADE_D) $(GRADE_D_CHECKS) -k scan-shift-ring_stop scan-shift-hatysa reset-x-ring_stop reset-x-hatysa \
+	    flat-timing ir-split check-targets
+
+check-pins-1250: $(RING_STOP)/views/ring_stop.lef $(HATYSA)/views/hatysa.lef build/ring_stop_1250/views/ring_stop.lef \
+    build/hatysa_1250/views/hatysa.lef scripts/same_pins.py
+	$(PYTHON) scripts/same_pins.py $(RING_STOP)/views/ring_stop.lef build/ring_stop_1250/views/ring_stop.lef
+	$(PYTHON) scripts/same_pins.py $(HATYSA)/views/hatysa.lef build/hatysa_1250/views/hatysa.lef
+
+# Show the pin check failing on an abstract with one pin moved by one track
+same-pins-bad: scripts/same_pins.py tests/cases/same_pins/base.lef
+	@mkdir -p build/checks/same_pins
+	sed 's/RECT  8.0 0.0 8.024 0.084 ;/RECT  8.048 0.0 8.072 0.084 ;/' tests/cases/same_pins/base.lef > build/checks/same_pins/moved.lef
+	! cmp -s tests/cases/same_pins/base.lef build/checks/same_pins/moved.lef
+	! $(PYTHON) scripts/same_pins.py tests/cases/same_pins/base.lef build/checks/same_pins/moved.lef | tee build/checks/same_pins/bad.log
+	grep -q 'FAULT: 1 pins differ in direction, use, layer or shape, first data_out' build/checks/same_pins/bad.log
+	@echo "The pin check failed on an abstract with a moved pin, as it must"
+
 # Every level from RTL to GDS, then the sign-off command and the own checks, revision by revision: the base (A), the
-# ring stop with ECO 1 and its top (B), and ECO 2 at that top (C), and last the hand-off views with their check. Each
+# ring stop with ECO 1 and its top (B), ECO 2 at that top (C) and the 1.25 GHz grade (D), and last the hand-off views
+# with their check. Each
 # partition is judged before its top, and a failure of any build, run or check still lets the rest run. These are the
 # runs of record, so each writes its figures into runs/signoff.csv, which is committed with the run's record. A
 # release runs the same with SIGNOFF_RUN=--release, which compares every figure with that record and fails any open
@@ -215,5 +293,9 @@ signoff: backend-ring_stop backend-hatysa
 	$(MAKE) -k backend-hatysa_eco2 || touch $(SIGNOFF_FAILED)
 	signoff run signoff/hatysa_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN) --out build/signoff/hatysa_eco2 || touch $(SIGNOFF_FAILED)
 	$(MAKE) -k $(ECO_CHECKS_C) || touch $(SIGNOFF_FAILED)
+	$(MAKE) -k backend-ring_stop_1250 backend-hatysa_1250 $(GRADE_D_DESIGNS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/ring_stop_1250.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN) --out build/signoff/ring_stop_1250 || touch $(SIGNOFF_FAILED)
+	signoff run signoff/hatysa_1250.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN) --out build/signoff/hatysa_1250 || touch $(SIGNOFF_FAILED)
+	$(MAKE) -k checks-1250 || touch $(SIGNOFF_FAILED)
 	$(MAKE) -k handoff check-views || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)

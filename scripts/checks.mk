@@ -217,8 +217,12 @@ FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 FLAT_COPIES := u_stop0 u_stop1 u_stop2 u_stop3
 FLAT_UNANNOTATED_PCT := 0.1
 FLAT_INPUTS := scripts/flat_timing.tcl $(HATYSA_FINAL)/hatysa.v $(RING_STOP_FINAL)/ring_stop.v \
-    $(filter $(FLAT_LIBERTY)/%,$(FLAT_LIBS_slow) $(FLAT_LIBS_fast)) $(HATYSA_SDC) constraints/hatysa_shift.sdc \
+    $(filter $(FLAT_LIBERTY)/%,$(FLAT_LIBS_slow) $(FLAT_LIBS_fast)) $(HATYSA_SDC) constraints/hatysa_shift.sdc $(SDC_INCLUDES) \
     $(foreach corner,$(FLAT_CORNERS),$(HATYSA_PARASITICS)/hatysa_$(corner).spef $(RING_STOP_VIEWS)/ring_stop_$(corner).spef)
+
+# Constraints of each mode, with the files that the level adds to them
+FLAT_SDC_func := $(HATYSA_SDC)
+FLAT_SDC_shift := constraints/hatysa_shift.sdc $(SDC_INCLUDES)
 
 # Mode and corner of a session's folder name, such as func_slow
 flat-mode = $(word 1,$(subst _, ,$(1)))
@@ -238,7 +242,7 @@ endef
 
 $(FLAT_SESSIONS:%=$(FLAT_TIMING)/%/flat.pass): $(FLAT_TIMING)/%/flat.pass: $(FLAT_INPUTS)
 	rm -f $@
-	$(call flat-run,$(call flat-mode,$*),$(call flat-corner,$*),$(@D),$(FLAT_COPIES),constraints/hatysa_$(call flat-mode,$*).sdc)
+	$(call flat-run,$(call flat-mode,$*),$(call flat-corner,$*),$(@D),$(FLAT_COPIES),"$(strip $(FLAT_SDC_$(call flat-mode,$*)))")
 	@$(call expect-pass,$(@D)/flat.log,FLAT TIMING PASS)
 	touch $@
 
@@ -263,13 +267,16 @@ flat-timing-bad: $(FLAT_INPUTS)
 
 # Static IR drop of both levels together, per rail, from the specification; each level's share is in its limits
 IR_TOTAL_PCT := 3.0
-IR_SPLIT_LIMITS := --partition-limits signoff/ring_stop.limits.toml --top-limits signoff/hatysa.limits.toml \
+# Levels whose sign-off reports are split: the base's, unless a grade names its own
+IR_PARTITION_LEVEL ?= ring_stop
+IR_TOP_LEVEL ?= hatysa
+IR_SPLIT_LIMITS := --partition-limits signoff/$(IR_PARTITION_LEVEL).limits.toml --top-limits signoff/$(IR_TOP_LEVEL).limits.toml \
     --total-pct $(IR_TOTAL_PCT)
 
 .PHONY: ir-split ir-split-bad
 ir-split: scripts/ir_split.py
-	$(PYTHON) scripts/ir_split.py --partition-report build/signoff/ring_stop/report.json \
-	    --top-report build/signoff/hatysa/report.json $(IR_SPLIT_LIMITS)
+	$(PYTHON) scripts/ir_split.py --partition-report build/signoff/$(IR_PARTITION_LEVEL)/report.json \
+	    --top-report build/signoff/$(IR_TOP_LEVEL)/report.json $(IR_SPLIT_LIMITS)
 
 # Show the check failing on a top whose drop is within the total but over its own share
 ir-split-bad: scripts/ir_split.py tests/cases/ir_split/ring_stop.json tests/cases/ir_split/hatysa_over_share.json
@@ -282,7 +289,7 @@ ir-split-bad: scripts/ir_split.py tests/cases/ir_split/ring_stop.json tests/case
 # Layout targets that sign-off does not measure
 
 TARGETS_CHECK := build/targets
-TARGETS_LIMITS := --limits signoff/ring_stop.limits.toml signoff/hatysa.limits.toml
+TARGETS_LIMITS := --limits signoff/$(IR_PARTITION_LEVEL).limits.toml signoff/$(IR_TOP_LEVEL).limits.toml
 TARGETS_KIT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(filter-out $(CELL_LEFS) $(RING_STOP_LEF),$(HATYSA_CELL_LEFS))
 
 # The final layouts are read where they lie and not rebuilt, so a missing one fails the check
@@ -308,3 +315,39 @@ check-targets-bad: scripts/check_targets.py $(TARGETS_BAD)/ring_stop_slvt.def $(
 	grep -q 'FAIL 1 cells or macros in the quarter' $(TARGETS_CHECK)/bad.log
 	grep -q 'FAIL 1 top pins off their edges: cluster0_req_valid on west' $(TARGETS_CHECK)/bad.log
 	@echo "The targets check failed on $(TARGETS_BAD), as it must"
+
+# Flat timing of the base under the 1.25 GHz grade's SRAM derates
+
+# This is an analysis of the released layouts, with constraints/sram_derates.sdc read after each mode's constraints.
+# A missed setup or hold check is recorded in the session's verdict and does not stop make. Any other fault, a
+# session that ends before its summary or without a verdict line, or a failed exit without a FAIL verdict stops it.
+FLAT_SCALED := $(FLAT_TIMING)/scaled
+FLAT_SCALED_DERATES := constraints/sram_derates.sdc
+
+# The mode's constraints and the derates, quoted as one list for the session
+# $(call flat-scaled-sdc,MODE)
+flat-scaled-sdc = "constraints/hatysa_$(1).sdc $(FLAT_SCALED_DERATES)"
+
+# Accept a session whose only faults are missed slack
+# $(call expect-analysis,FOLDER)
+define expect-analysis
+	@grep -q '^Summary in ' $(1)/flat.log || { echo "$(1)/flat.log: the session ended before its summary"; exit 1; }
+	@test -s $(1)/summary.txt || { echo "$(1)/summary.txt is missing or empty"; exit 1; }
+	@grep -q -E '^FLAT TIMING (PASS|FAIL) ' $(1)/flat.log || { echo "$(1)/flat.log has no verdict line"; exit 1; }
+	@test "$$(cat $(1)/exit_status)" = 0 || grep -q '^FLAT TIMING FAIL ' $(1)/flat.log || \
+	    { echo "$(1): the session failed without a FAIL verdict"; exit 1; }
+	@! grep '^FAULT: ' $(1)/flat.log | grep -v -E '^FAULT: (setup|hold) slack is ' || \
+	    { echo "$(1)/flat.log: faults other than missed slack"; exit 1; }
+endef
+
+$(FLAT_SESSIONS:%=$(FLAT_SCALED)/%/verdict.txt): $(FLAT_SCALED)/%/verdict.txt: $(FLAT_INPUTS) $(FLAT_SCALED_DERATES)
+	rm -f $@ $(@D)/flat.log $(@D)/summary.txt $(@D)/exit_status
+	$(call flat-run,$(call flat-mode,$*),$(call flat-corner,$*),$(@D),$(FLAT_COPIES),$(call flat-scaled-sdc,$(call flat-mode,$*))); \
+	    echo $$? > $(@D)/exit_status
+	$(call expect-analysis,$(@D))
+	grep -h -E '^(FLAT TIMING (PASS|FAIL) |FAULT: )' $(@D)/flat.log > $@
+
+.PHONY: flat-timing-a-scaled
+flat-timing-a-scaled: $(FLAT_SESSIONS:%=$(FLAT_SCALED)/%/verdict.txt)
+	@cat $(FLAT_SESSIONS:%=$(FLAT_SCALED)/%/summary.txt)
+	@cat $^
