@@ -349,6 +349,14 @@ snoop or a back-invalidate, and drives ``cluster_snp_valid`` and
 entries plus the snoop about to be committed reach ``SNOOP_QUEUE_DEPTH - 1``,
 which the derivation under Hold network explains.
 
+Behind the head register and one staging register the queue keeps
+``BACK_DEPTH = DEPTH - 2`` entries in ``back_data``, 22 at the depth of 24,
+addressed by pointers of ``$clog2(BACK_DEPTH)`` = 5 bits. The pointers follow
+the same rule as the request queue's (Request queue): cleared by reset, they
+step by one and return to 0 from ``BACK_DEPTH - 1``, so they stay within 0 to
+21 and the reads never reach the indices 22 to 31 that a 5-bit pointer could
+name. Synthesis warns of those indices for the same reason as there.
+
 Request queue
 ~~~~~~~~~~~~~
 
@@ -357,6 +365,19 @@ Cluster requests wait in a four-entry queue in arrival order.
 could fill the queue, and its logic sees registers only. At one request per
 cycle in and out the queue stays below that level and ``ready`` stays high.
 Retried requests stay in their ring slots and need no place in this queue.
+
+The queue is a head register and ``BACK_DEPTH = DEPTH - 1`` entries behind it,
+three at the depth of four, in ``back_data``, addressed by a read and a write
+pointer of ``$clog2(BACK_DEPTH)`` = 2 bits. The reads of ``back_data``, and the
+writes, never pass the array's end. Reset clears each pointer, and at every edge
+a pointer either keeps its value, steps by one from a value below ``BACK_DEPTH -
+1``, or returns to 0 from ``BACK_DEPTH - 1``. From reset it therefore takes only
+the values 0 to ``BACK_DEPTH - 1``, and index 3, which a 2-bit pointer could
+name, is never read. Synthesis warns that the read can pass the end because it
+does not follow the pointers' values. A scan load can put any value into a
+pointer; the functional state after a scan load is undefined until the next
+reset, as for every register. No assertion of the bench checks the pointers'
+range; the reason above stands for it.
 
 Configuration and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1175,7 +1196,9 @@ that end those paths.
    * - slot registers of the four stops
      - 231.6 to 275.7
      - 11.0
-   * - request queues of the four stops, popped by the fill
+   * - request queues of the four stops: the cluster request written into the
+       queue's entries (the pop by the fill, behind ``ring_hold``, had 180.6 to
+       334.6)
      - 49.8 to 143.5
      - 13.0
    * - ordering point's decision and output register
