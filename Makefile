@@ -235,6 +235,16 @@ early-hatysa_1250: build/hatysa_1250/ci_synth/hatysa.v build/hatysa_1250/hatysa.
 	signoff run signoff/hatysa_1250.toml --early $< -D ring_stop_views=build/hatysa_1250/no_views \
 	    --out build/signoff/hatysa_1250.early
 
+# Worst setup path at SS and hold path at FF of each path class, read at global route, for the runs' records
+.PHONY: classes-ring_stop classes-hatysa
+classes-ring_stop: $(RING_STOP)/10_groute.odb scripts/path_classes.tcl
+	$(RING_STOP_CORNER_ENV) CORNERS="slow fast" STAGE_INPUT=$< CLASS_REPORT=$(RING_STOP)/classes_groute.txt \
+	    $(call layout,scripts/path_classes.tcl,$(RING_STOP)/logs/classes.log)
+
+classes-hatysa: $(HATYSA)/11_groute.odb scripts/path_classes.tcl
+	$(HATYSA_CORNER_ENV) CORNERS="slow fast" STAGE_INPUT=$< CLASS_REPORT=$(HATYSA)/classes_groute.txt \
+	    $(call layout,scripts/path_classes.tcl,$(HATYSA)/logs/classes.log)
+
 # Design descriptions of the grade's levels for sign-off: the base's, with the grade's clock and constraints
 GRADE_D_DESIGNS := build/ring_stop_1250/ring_stop.json build/hatysa_1250/hatysa.json
 

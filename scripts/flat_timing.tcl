@@ -315,6 +315,48 @@ dict for {name pattern} $room_groups {
 }
 close $room_report
 
+# Report the hold network into each stop: the time from the launching register's clock pin to ring_hold's first cell
+# inside the stop, on the latest path, and the worst setup path through the stop's ring_hold pin, in all and into its
+# request queue
+puts $summary "  ring_hold into each stop (arrival after the launching clock / worst setup / worst setup into the request queue)"
+foreach copy $copies {
+    set pin [get_pins -quiet $copy/ring_hold]
+    if {$pin eq ""} {
+        fault "$copy has no ring_hold pin"
+        continue
+    }
+    set queue_ends {}
+    foreach cell $registers {
+        if {[string match $copy/u_request_queue.* [get_full_name $cell]]} {
+            lappend queue_ends $cell
+        }
+    }
+    set path [lindex [find_timing_paths -path_delay max -through $pin -group_path_count 1 -sort_by_slack] 0]
+    set queue_path [lindex [find_timing_paths -path_delay max -through $pin -to $queue_ends -group_path_count 1 \
+        -sort_by_slack] 0]
+    if {$path eq "" || $queue_path eq ""} {
+        fault "no setup path through $copy/ring_hold, or none into its request queue"
+        continue
+    }
+    set launch [clock_at [get_property $path startpoint] max]
+    set arrival ""
+    foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[string first $copy/ [get_full_name $point_pin]] == 0} {
+            set arrival [get_property $point arrival]
+            break
+        }
+    }
+    if {$arrival eq "" || $launch eq "-"} {
+        fault "the path through $copy/ring_hold has no launching clock pin or no point inside $copy"
+        continue
+    }
+    set line [format "  %-8s %8.1f / %8.1f / %8.1f ps  from %s" $copy [expr {$arrival - $launch}] \
+        [get_property $path slack] [get_property $queue_path slack] [get_full_name [get_property $path startpoint]]]
+    puts $summary $line
+    puts "Ring hold: $mode $corner $line"
+}
+
 close $summary
 puts "Summary in $report_dir/summary.txt"
 
