@@ -191,14 +191,14 @@ bench-hatysa_eco2: $(HATYSA_ECO2)/hatysa.json
 # revision C's at its top.
 .PHONY: ci
 ci: bench-hatysa bench-ring_stop bench-ring_stop_eco1 bench-hatysa_eco2 ci-ring_stop early-ring_stop early-hatysa check-floorplan-bad route-overflow-bad \
-    scan-shift-ring_stop reset-x-ring_stop reset-x-hatysa sram-test check-targets-bad
+    scan-shift-ring_stop reset-x-ring_stop reset-x-hatysa sram-test check-targets-bad early-ring_stop_1250 early-hatysa_1250 same-pins-bad
 
 # Speed grade D: revision A's RTL laid out again for a 1.25 GHz core clock, in folders and with constraints of its
 # own. A target with the grade's level name, such as backend-ring_stop_1250, runs the base's rule on them.
 # The grade copies the base's pins from the base's floorplans, which are built first.
 GRADE_D := RING_STOP=build/ring_stop_1250 RING_STOP_SDC=constraints/ring_stop_1250_func.sdc \
     HATYSA=build/hatysa_1250 HATYSA_SDC=constraints/hatysa_1250_func.sdc SDC_INCLUDES=constraints/sram_derates.sdc \
-    RING_STOP_PIN_SOURCE=$(RING_STOP)/2_floorplan.def HATYSA_PIN_SOURCE=$(HATYSA)/2_floorplan.def \
+    RING_STOP_PIN_SOURCE=build/ring_stop/2_floorplan.def HATYSA_PIN_SOURCE=build/hatysa/2_floorplan.def \
     HATYSA_SETTINGS=flow/hatysa/settings_1250.tcl
 
 $(RING_STOP)/2_floorplan.def: $(RING_STOP)/2_floorplan.odb
@@ -207,27 +207,27 @@ $(RING_STOP)/2_floorplan.def: $(RING_STOP)/2_floorplan.odb
 $(HATYSA)/2_floorplan.def: $(HATYSA)/2_floorplan.odb
 	@test -f $@
 
-%-ring_stop_1250: FORCE
-	$(MAKE) $(RING_STOP)/2_floorplan.def
+%-ring_stop_1250: $(RING_STOP)/2_floorplan.def FORCE
 	$(MAKE) $(GRADE_D) $*-ring_stop
 
-%-hatysa_1250: FORCE
-	$(MAKE) $(RING_STOP)/2_floorplan.def $(HATYSA)/2_floorplan.def
+%-hatysa_1250: $(RING_STOP)/2_floorplan.def $(HATYSA)/2_floorplan.def FORCE
 	$(MAKE) $(GRADE_D) $*-hatysa
 
 # Files of the grade's folders that no rule here names, such as its parasitics, are made the same way. A floorplan
-# made this way needs the base's floorplans to be there already.
+# made this way needs the base's floorplans to be there already. Inside that run the folders are the level's own, so a
+# file that it has no rule for fails there.
+ifeq ($(RING_STOP),build/ring_stop)
 build/ring_stop_1250/%:
 	$(MAKE) $(GRADE_D) $@
 
 build/hatysa_1250/%:
 	$(MAKE) $(GRADE_D) $@
+endif
 
 # Sign-off's early checks of the grade's constraints, on the partition's stitched placement and on the top's netlist
 # with the partition as a black box
 .PHONY: early-ring_stop_1250 early-hatysa_1250
-early-ring_stop_1250: build/ring_stop_1250/ring_stop.json
-	$(MAKE) $(RING_STOP)/2_floorplan.def
+early-ring_stop_1250: build/ring_stop_1250/ring_stop.json $(RING_STOP)/2_floorplan.def
 	$(MAKE) $(GRADE_D) build/ring_stop_1250/6_stitch.odb
 	signoff run signoff/ring_stop_1250.toml --early build/ring_stop_1250/6_stitch.def --out build/signoff/ring_stop_1250.early
 

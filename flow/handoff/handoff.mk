@@ -1,4 +1,4 @@
-# Hand-off views of revisions A, B and C
+# Hand-off views of revisions A, B, C and D
 
 # Read after the ECO make files and scripts/checks.mk, whose folders and parasitics rules the rules below name
 
@@ -85,12 +85,30 @@ $(eval $(call handoff-revision,A,$(HATYSA_FINAL),$(HATYSA_PARASITICS),constraint
 $(eval $(call handoff-revision,B,$(HATYSA_ECO1_FINAL),$(HATYSA_ECO1)/parasitics,$(ECO1_SOURCE)/constraints,$(ECO1_FINAL),$(ECO1_VIEWS),$(ECO1_SOURCE)/constraints,$(HATYSA_ECO1)/views))
 $(eval $(call handoff-revision,C,$(HATYSA_ECO2_FINAL),$(HATYSA_ECO2)/parasitics,$(ECO2_SOURCE)/constraints,$(ECO1_FINAL),$(ECO1_VIEWS),$(ECO1_SOURCE)/constraints,$(HATYSA_ECO2)/views))
 
-.PHONY: handoff handoff-A handoff-B handoff-C
+# Revision D, the 1.25 GHz grade, whose folders the grade's rules in the Makefile fill. Its constraints are handed off
+# whole: the functional ones with the SRAM derates written in where they are sourced, the shift ones with the derates
+# after them, as sign-off reads them. They keep the base's file names, since the grade keeps its module and port names.
+HANDOFF_D_CONSTRAINTS := build/handoff_constraints/D
+
+$(HANDOFF_D_CONSTRAINTS)/%_func.sdc: constraints/%_1250_func.sdc constraints/sram_derates.sdc
+	@mkdir -p $(@D)
+	sed -e '\#^source constraints/sram_derates.sdc$$#{r constraints/sram_derates.sdc' -e 'd}' $< > $@
+	! grep -n 'source constraints/' $@
+	grep -q 'set_timing_derate -late -cell_check 1.56 ' $@
+
+$(HANDOFF_D_CONSTRAINTS)/%_shift.sdc: constraints/%_shift.sdc constraints/sram_derates.sdc
+	@mkdir -p $(@D)
+	{ cat $<; echo; cat constraints/sram_derates.sdc; } > $@
+
+$(eval $(call handoff-revision,D,build/hatysa_1250/final,build/hatysa_1250/parasitics,$(HANDOFF_D_CONSTRAINTS),build/ring_stop_1250/final,build/ring_stop_1250/views,$(HANDOFF_D_CONSTRAINTS),build/hatysa_1250/views))
+
+.PHONY: handoff handoff-A handoff-B handoff-C handoff-D
 handoff-A: $(HANDOFF_A)
 handoff-B: $(HANDOFF_B)
 handoff-C: $(HANDOFF_C)
-handoff: handoff-A handoff-B handoff-C
-	@for revision in A B C; do echo "$(HANDOFF)/$$revision: $$(ls $(HANDOFF)/$$revision | wc -l) files"; done
+handoff-D: $(HANDOFF_D)
+handoff: handoff-A handoff-B handoff-C handoff-D
+	@for revision in A B C D; do echo "$(HANDOFF)/$$revision: $$(ls $(HANDOFF)/$$revision | wc -l) files"; done
 
 # Check of the top's views against each revision's final layout
 
@@ -120,9 +138,10 @@ endef
 $(eval $(call check-views-revision,A,$(HATYSA_FINAL)))
 $(eval $(call check-views-revision,B,$(HATYSA_ECO1_FINAL)))
 $(eval $(call check-views-revision,C,$(HATYSA_ECO2_FINAL)))
+$(eval $(call check-views-revision,D,build/hatysa_1250/final))
 
 .PHONY: check-views check-views-bad
-check-views: check-views-A check-views-B check-views-C
+check-views: check-views-A check-views-B check-views-C check-views-D
 
 # Show the check failing on revision A's views with known faults: the router's abstract before it is cut to the L,
 # with one pin moved to another layer; a typical model whose APB ports lost their clock; a fast model that is the slow
