@@ -1261,6 +1261,258 @@ placement is fixed in the RTL by moving work between stages, never by relaxing
 the clock.
 
 
+Speed grade D
+-------------
+
+Revision D is revision A's function at a 1.25 GHz core clock. It is A's RTL,
+synthesized and laid out again, and it keeps A's pins so that the chip's
+floorplan takes either grade in the same place. Its levels are
+``ring_stop_1250``, placed four times as ``u_stop0`` to ``u_stop3``, and
+``hatysa_1250``. The names carry the frequency because ``_fast`` already marks
+the FF corner's views. Clocks, modes, instance names and port prefixes are A's.
+
+Clocks and top ports
+~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` has a period of 800 ps at SS (0.63 V, 100 °C), and hold is also
+timed at FF. Setup uncertainty is 25 ps, hold uncertainty 8 ps and OCV 5%, as
+in A. ``apb_clk`` stays at 5 ns (200 MHz), asynchronous to ``core_clk``, and
+scan shift stays at 10 ns with A's shift-mode constraints. The neighbours close
+at the same clock, so each core-clock port keeps its share of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Top ports
+     - A (ps)
+     - D (ps)
+     - Share
+   * - ``cluster*``
+     - 355
+     - 320
+     - 0.40 of the period
+   * - ``mem_*``
+     - 440
+     - 396
+     - 0.495 of the period
+   * - ``apb_*``
+     - 2,500
+     - 2,500
+     - half of ``apb_clk``, unchanged
+   * - core-clock ``scan_in``, ``scan_out``, ``scan_en``
+     - 444
+     - 400
+     - half of ``core_clk``
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition's budgets are derived again for 800 ps on the slot path across
+partitions (Timing budgets). The previous partition's output register sits at
+its pin and reaches it within 130 ps, as in A, so the output budget is
+800 - 130 = 670 ps. The slot logic inside the next partition does not get faster
+with the clock, so it keeps A's share: 800 - 320 - 25 = 455 ps from pin to
+register, against 463 ps in A. The top wire between the two, 270 ps in A and
+mostly margin on hops of 12 to 25 um, takes the rest, 190 ps, which makes the
+input budget 130 + 190 = 320 ps.
+
+``ring_hold`` comes from the top's one hold register and not from a
+neighbouring stop. In A it shared the 400 ps ring input budget; flat timing of
+A's routed layout gave it arrivals of 175 to 333 ps after the launching clock at
+the four stops, longest at stop 0 (run ``15_grade_d``). D gives it an input
+budget of its own, 250 ps, and places the register at the middle of the four
+stops' ``ring_hold`` pins (see Where each path class finds its margin), so that
+the stop keeps 800 - 250 - 25 = 525 ps for the request queue's pop, the filter
+SRAMs' enables and the ring clock gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Partition ports
+     - A (ps)
+     - D (ps)
+     - Split at D
+   * - ``ring_req_in``, ``ring_rsp_in``, ``cfg_*`` in, ``rst_n``, ``stop_id``,
+       ``scan_in``, ``scan_en``
+     - 400
+     - 320
+     - 130 of the previous partition + 190 of top wire
+   * - ``ring_hold``
+     - 400
+     - 250
+     - the top's hold register and its wire
+   * - ``ring_req_out``, ``ring_rsp_out``, ``hold_request``, ``cfg_*`` out,
+       ``scan_out``
+     - 758
+     - 670
+     - 800 - 130
+   * - ``cluster_*``
+     - 455
+     - 410
+     - 320 at the top + 90 of top wire (100 in A)
+   * - ``rst_n`` to the cluster handshake outputs, bounded
+     - 400 + 200 + 455
+     - 320 + 200 + 410
+     - both port budgets and 200 ps inside
+
+SRAM derates
+~~~~~~~~~~~~
+
+The SRAMs have a typical view only. A took it at SS with a 10% derate on the
+cell delay alone, which left their setup and hold checks underated and is
+lower than the kit's own cells scale. D scales both SRAM types by the kit's
+ratios between corners, derived from its cells by ``scripts/corner_ratios.py``.
+It reads the delay tables of the flops ``DFFHQNx1`` to ``DFFHQNx3`` (clock to
+``QN``) and of ``BUFx4`` in all three Vt flavours, at input slews up to 40 ps
+and loads up to 11.52 fF, where an SRAM's clock and outputs work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Cells
+     - SS / TT
+     - FF / TT
+   * - flops
+     - 1.317 to 1.552
+     - 0.695 to 0.814
+   * - ``BUFx4``
+     - 1.263 to 1.534
+     - 0.704 to 0.832
+
+Each derate takes the end of the range that is pessimistic for its check, on
+the delays and on the SRAMs' own timing checks (``constraints/sram_derates.sdc``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Derate
+     - SS
+     - FF
+     - layout, both corners at once
+   * - late delay (setup launch)
+     - 1.56
+     - 1.10
+     - 1.56
+   * - early delay (hold launch)
+     - 0.90
+     - 0.69
+     - 0.69
+   * - setup check (late)
+     - 1.56
+     - 1.10
+     - 1.56
+   * - hold check (early)
+     - 1.56
+     - 1.10
+     - 1.10
+
+At SS the 256x34's 218 ps clock to output becomes 340 ps (240 ps in A), and
+its 50 ps setup and hold checks become 78 ps. The lookup cycle then has
+800 - 25 - 340 = 435 ps for the overlay, the tag compares and the decision
+register's setup, against 623 ps in A. The early delay at SS keeps A's 0.90,
+below any SS value. At FF the early delay of 0.69 shortens the SRAM's clock to
+output for hold, while its late delay and checks keep A's typical view plus
+10%, since the FF ratio would ease them. SRAM paths remain estimates, since
+the views are scaled and not characterized.
+
+The same derates applied to A's released layout as an analysis, with no change
+to A, leave A's setup at SS at -20.8 ps on the filter SRAM read data into the
+lookup's hit decision (README, Weaknesses).
+
+What D keeps from A
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Kept
+     - Why
+   * - RTL, function, five-cycle response lag, one ordered request per cycle
+       for the cluster 0 stream
+     - D is a speed grade of A: the locked bench of release 1.0 runs on it
+       unchanged
+   * - top outline and notch, partition outline, pin sides and pin order of
+       both levels, pins copied from A's floorplans
+     - the chip's floorplan takes either grade in the same place; D's top LEF
+       pins are checked equal to A's
+   * - die-area goals, 46% starting utilization, channels of at most 12 um
+     - the area is the chip's; the faster clock is met by Vt, sizing and
+       placement inside it
+   * - layers: partitions M1 to M5, top to M7, M8 and M9 for power
+     - the top's grid and the partition's abstracts stay A's
+   * - SLVT at most 32% of cells
+     - leakage; D reports its share and its leakage against A's
+   * - static IR drop of 3% per rail, 1% in a partition and 2% at the top
+     - the chip's power grid is sized for A
+   * - full scan, clock gating, chains and scan ports
+     - the chip's test plan is A's
+
+Where each path class finds its margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are the worst setup slack at SS of each class at global route, in
+A's layout at 888 ps and D's at 800 ps (runs A and D5 in
+``runs/15_grade_d.rst``, ``make classes-ring_stop`` and ``classes-hatysa``),
+and in D's flat timing of the routed design where the class crosses the
+hierarchy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - Class
+     - A (ps)
+     - D (ps)
+     - Where D finds its margin
+   * - ``mem_req_ready`` into the order buffer (read pointer, SRAM enable)
+     - +20.5
+     - +13.6; flat +4.0
+     - the port keeps A's share of the period (396 ps). At FF its hold into
+       the SRAM enable has a window of 238 ps between setup at SS and hold,
+       of which the logic spreads over 224 ps, so hold is repaired to a 2 ps
+       floor rather than the 10 ps margin
+   * - cluster snoop ready into the stops
+     - +24.8
+     - +28.1; flat +26.4
+     - the partition's 410 ps cluster budget (320 ps at the top and 90 ps
+       of top wire); every cluster port is registered in its stop
+   * - statistics counters, configuration read data
+     - +15.0, +14.1
+     - +52.6, +22.3
+     - Vt and sizing: SLVT rises from 5.8% to 12.9% of the stop's cells
+   * - lookup after the SRAM
+     - +84.8
+     - +29.3
+     - Vt and sizing of the overlay, compare and hit decision, against an
+       SRAM clock to output of 340 ps at SS (240 ps in A's derate)
+   * - slot decision
+     - +85.8
+     - +65.5; flat +171.3 at the slot registers
+     - the ring input budget keeps 455 ps inside the stop (463 ps in A)
+   * - request queue's pop behind ``ring_hold``
+     - +41.4
+     - +49.0; flat +191.6 at the tightest stop
+     - ``ring_hold``'s own 250 ps budget and the hold register placed
+       between the four stops (its arrival spreads over 42.5 ps, 158.4 ps
+       in A)
+   * - in-flight compare
+     - +192.1
+     - +123.6
+     - one cycle of logic, unchanged; no fix needed
+
+The top keeps A's floorplan inside the kept outline. Two changes in the top's
+layout settings (``flow/hatysa/settings_1250.tcl``) came from D's reports: the
+hold register's placement, and a strip 2.16 um wide along each partition's
+ring side that is kept free of logic, without which the gcells just outside
+stop 0's and stop 1's ring pins overflowed at global route. The clock tree is
+A's, with no useful skew. The RTL is A's: no path needed an RTL patch.
+
+
 Protocol models
 ---------------
 
