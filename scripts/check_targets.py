@@ -305,13 +305,14 @@ def note_elsewhere(checker, limits):
         routing = settings.get("routing", {})
         found = (routing.get("top_layer"), routing.get("top_supply_layer"))
 
-        # An ECO revision keeps the layers of its base level
-        if ROUTING_LIMITS.get(re.sub(r"_eco\d+$", "", level)) == found:
+        # An ECO revision and a speed grade keep the layers of their base level
+        base = re.sub(r"_(eco\d+|1250)$", "", level)
+        if ROUTING_LIMITS.get(base) == found:
             print("NOTE routing layers of %s: sign-off's routing check holds signals to %s and supply to %s (%s)" % (
                 level, found[0], found[1], path))
         else:
             checker.check(False, "%s sets [routing] to %s, so sign-off does not hold %s to %s" % (
-                path, found, level, ROUTING_LIMITS.get(re.sub(r"_eco\d+$", "", level))))
+                path, found, level, ROUTING_LIMITS.get(base)))
 
 
 def main():
