@@ -27,6 +27,34 @@ hatysa,setup_slack_ns,0.026649
 hatysa,synth_cells,9625
 hatysa,timed_endpoints,17717
 hatysa,wire_length_um,227459
+hatysa_1250,bench_cycles,9755
+hatysa_1250,bench_eviction_ordered_per_kcycle,286
+hatysa_1250,bench_four_cluster_ordered_per_kcycle,528
+hatysa_1250,bench_full_set_ordered_per_kcycle,1000
+hatysa_1250,bench_mixed_end_ns,7181.2
+hatysa_1250,bench_mixed_start_ns,2499.6
+hatysa_1250,bench_most_in_flight,20
+hatysa_1250,bench_one_bank_ordered_per_kcycle,375
+hatysa_1250,bench_ordered_per_kcycle,1000
+hatysa_1250,bench_share_cluster0_pct,25
+hatysa_1250,bench_share_cluster1_pct,12.5
+hatysa_1250,bench_share_cluster2_pct,12.5
+hatysa_1250,bench_share_cluster3_pct,50
+hatysa_1250,bench_snoop_heavy_hold_per_kcycle,689
+hatysa_1250,bench_stall_ordered_per_kcycle,1000
+hatysa_1250,cell_area_um2,2403.16
+hatysa_1250,core_area_um2,88783.5
+hatysa_1250,die_area_um2,89538.4
+hatysa_1250,excepted_endpoints,3964
+hatysa_1250,exceptions,21
+hatysa_1250,hold_slack_ns,0.005867
+hatysa_1250,max_delays_ns,15.8
+hatysa_1250,period_ns,0.8
+hatysa_1250,power_mw,271.619
+hatysa_1250,setup_slack_ns,0.007574
+hatysa_1250,synth_cells,9672
+hatysa_1250,timed_endpoints,17717
+hatysa_1250,wire_length_um,231800
 hatysa_eco1,bench_cycles,12921
 hatysa_eco1,bench_eco1_after_reset_ordered_per_kcycle,500
 hatysa_eco1,bench_eco1_after_reset_share_cluster0_pct,25
@@ -179,6 +207,34 @@ ring_stop,setup_slack_ns,0.020218
 ring_stop,synth_cells,17941
 ring_stop,timed_endpoints,16230
 ring_stop,wire_length_um,161763
+ring_stop_1250,bench_cycles,9755
+ring_stop_1250,bench_eviction_ordered_per_kcycle,286
+ring_stop_1250,bench_four_cluster_ordered_per_kcycle,528
+ring_stop_1250,bench_full_set_ordered_per_kcycle,1000
+ring_stop_1250,bench_mixed_end_ns,7181.2
+ring_stop_1250,bench_mixed_start_ns,2499.6
+ring_stop_1250,bench_most_in_flight,20
+ring_stop_1250,bench_one_bank_ordered_per_kcycle,375
+ring_stop_1250,bench_ordered_per_kcycle,1000
+ring_stop_1250,bench_share_cluster0_pct,25
+ring_stop_1250,bench_share_cluster1_pct,12.5
+ring_stop_1250,bench_share_cluster2_pct,12.5
+ring_stop_1250,bench_share_cluster3_pct,50
+ring_stop_1250,bench_snoop_heavy_hold_per_kcycle,689
+ring_stop_1250,bench_stall_ordered_per_kcycle,1000
+ring_stop_1250,cell_area_um2,3062.7
+ring_stop_1250,core_area_um2,11898.4
+ring_stop_1250,die_area_um2,12135.2
+ring_stop_1250,excepted_endpoints,16
+ring_stop_1250,exceptions,7
+ring_stop_1250,hold_slack_ns,0.010637
+ring_stop_1250,max_delays_ns,2.3259
+ring_stop_1250,period_ns,0.8
+ring_stop_1250,power_mw,62.5229
+ring_stop_1250,setup_slack_ns,0.028147
+ring_stop_1250,synth_cells,18574
+ring_stop_1250,timed_endpoints,16230
+ring_stop_1250,wire_length_um,164456
 ring_stop_eco1,bench_cycles,12921
 ring_stop_eco1,bench_eco1_after_reset_ordered_per_kcycle,500
 ring_stop_eco1,bench_eco1_after_reset_share_cluster0_pct,25
