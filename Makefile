@@ -258,13 +258,14 @@ build/hatysa_1250/hatysa.json: designs/hatysa.json
 	sed -e 's/"\(period\|target\)_ns": 0.888/"\1_ns": 0.8/' -e 's#constraints/hatysa_func.sdc#constraints/hatysa_1250_func.sdc#' $< > $@
 	! cmp -s $< $@
 
-# The grade's own checks: its abstracts' pins against the base's, then the base's checks on its layouts
+# The grade's own checks: its abstracts' pins against the base's, then the base's checks on its layouts, with the
+# ring stop's floorplan check (starting utilization, outline and SRAM places) on its stitched and its detailed placement
 GRADE_D_CHECKS := CHECKS=build/checks_1250 FLAT_TIMING=build/flat_timing_1250 TARGETS_CHECK=build/targets_1250 \
     IR_PARTITION_LEVEL=ring_stop_1250 IR_TOP_LEVEL=hatysa_1250
 .PHONY: checks-1250 check-pins-1250 same-pins-bad
 checks-1250: check-pins-1250
 	$(MAKE) $(GRADE_D) $(GRADE_D_CHECKS) -k scan-shift-ring_stop scan-shift-hatysa reset-x-ring_stop reset-x-hatysa \
-	    flat-timing ir-split check-targets
+	    flat-timing ir-split check-targets build/ring_stop_1250/ci/floorplan.pass build/ring_stop_1250/placed_check.pass
 
 check-pins-1250: $(RING_STOP)/views/ring_stop.lef $(HATYSA)/views/hatysa.lef build/ring_stop_1250/views/ring_stop.lef \
     build/hatysa_1250/views/hatysa.lef scripts/same_pins.py
