@@ -311,6 +311,69 @@ the base design too.
        with ``+keep_write_back_data``; the bench's memory side checks every
        read against the newest version
 
+Review of speed grade D
+-----------------------
+
+A review of the plan for revision D, the 1.25 GHz grade (specification, Speed
+grade D), raised two cases before its layout. Both are fixed in D's
+constraints and layout. Revision A is not changed; its released layout was
+timed again under the first fix as an analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The SRAMs' typical-only views are taken at SS with a 10% derate given
+       with ``-cell_delay`` alone. The kit's flops are 1.32 to 1.55 times
+       slower at SS than at TT and its ``BUFx4`` 1.26 to 1.53 times. Scaled
+       alike, the 256x34's 218 ps clock to output becomes up to 340 ps rather
+       than 240, and the macros' 50 ps setup and hold checks are not derated
+       at all, so the specification's "derated setup of 55 ps" did not hold.
+       With the check scaled too, ``mem_req_ready`` into the buffer SRAM's
+       enable has 800 - 396 - 25 - 78 = 301 ps before OCV at 800 ps, against
+       888 - 440 - 25 - 50 = 373 ps in A.
+     - high
+     - D derates both SRAM types by the kit's own ratios, on delay and on
+       the timing checks: 1.56 at SS and 0.69 at FF, each in the direction
+       that is pessimistic for its check (specification, Speed grade D, SRAM
+       derates). SRAM paths stay estimates. A's released layout, timed flat
+       under the same derates with no change to A, misses setup at SS by
+       20.8 ps on the filter SRAMs' read data into the lookup's hit decision
+       (16 endpoints, -157.8 ps in all); hold at FF keeps +10.3 ps. The
+       README lists it among A's weaknesses.
+     - D's sign-off runs DS1 and DT1 and D's flat timing, which read the
+       derates in every session; run DA (``make flat-timing-a-scaled``) for A
+   * - D2
+     - The request queue's pop sits in every stop's one-cycle slot decision
+       behind the top's single ``ring_hold`` register. Flat timing of A was
+       read as giving the request queues 49.8 ps at the tightest stop, with
+       ``ring_hold``'s wire spreading its arrival over the four stops, which
+       puts that path at about -38 ps at 800 ps. ``ring_hold`` also drives
+       the filter SRAMs' enables and the ring clock gate. Reading A's paths
+       showed that the 49.8 ps is the cluster request's write into the
+       queue's entries (``cluster3_req_data[42]`` into ``back_data``), and
+       that the pop behind ``ring_hold`` had 180.6 to 334.6 ps, with
+       ``ring_hold`` arriving 175.0 to 333.4 ps after its launching clock at
+       the four stops, latest at stop 0. The specification's ECO-room table
+       is relabelled.
+     - medium
+     - ``ring_hold`` has an input budget of its own at the partition, 250 ps
+       (it shared the ring inputs' 400 ps in A), and the top places the hold
+       register 10 um north of the middle of the four stops' ``ring_hold``
+       pins. No RTL patch was needed: in D's flat timing ``ring_hold``
+       arrives 120.0 to 162.5 ps after its launching clock, the worst setup
+       through it is +89.2 ps (stop 2) and the request queue's pop has
+       +191.6 to +263.1 ps.
+     - flat timing of A and of D, which reports ``ring_hold`` into each
+       stop; layout runs D1 to D5 (``runs/15_grade_d.rst``)
+
+
 Gate-level runs of the bench
 ----------------------------
 

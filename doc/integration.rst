@@ -249,14 +249,16 @@ arrays are not covered by scan.
 Hand-off views
 --------------
 
-Three revisions are delivered. Revision A is the base design. Revision B has
+Four revisions are delivered. Revision A is the base design. Revision B has
 ECO 1 in the ring stop, and its top is A's top with B's ring stop placed four
-times. Revision C adds ECO 2 in the ordering point, on B's ring stop.
-``make handoff`` writes the views of each revision into
-``build/handoff/A``, ``build/handoff/B`` and ``build/handoff/C``, from the
-final layouts that ``make backend-hatysa``, ``make backend-hatysa_eco1`` and
-``make backend-hatysa_eco2`` build. Revision C's ring stop files are those of
-revision B.
+times. Revision C adds ECO 2 in the ordering point, on B's ring stop. Revision
+D is the 1.25 GHz speed grade of A (Speed grade D below). ``make handoff``
+writes the views of each revision into ``build/handoff/A`` to
+``build/handoff/D``, from the final layouts that ``make backend-hatysa``,
+``make backend-hatysa_eco1``, ``make backend-hatysa_eco2`` and ``make
+backend-hatysa_1250`` build. Revision C's ring stop files are those of
+revision B. Revision D's files keep A's names, since its modules and ports are
+A's.
 
 Release 1.0 is commit 59383b1 of the Hatysa-RS repository: its release run
 (R2) signed off every level of the three revisions and built and checked
@@ -370,6 +372,66 @@ placed on their own, so their views serve the timing and checks of the block.
 * Use ``ring_stop_func.sdc`` and ``ring_stop_shift.sdc`` only to time the ring
   stop alone. Its port budgets are those of the Hatysa-RS specification, Ring
   stop ports.
+
+Speed grade D
+~~~~~~~~~~~~~
+
+Revision D is revision A's function at a 1.25 GHz core clock, laid out again
+from synthesis. It is pin-compatible with A: the top's outline and notch, every
+signal pin's layer, shape and place, the pin order, the supply pins and the
+module and port names are A's, so the chip's floorplan takes either grade in the
+same place. ``make check-pins-1250`` compares D's abstracts with A's pin by pin
+(983 top pins and 456 ring stop pins, all equal). The ``ID`` register reads as
+in A (0x0100 in bits 15:0), so software can't tell the grades apart.
+
+What differs for integration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Item
+     - A
+     - D
+     - Note
+   * - ``clk`` period
+     - 888 ps
+     - 800 ps
+     - ``pclk`` stays at 5 ns and scan shift at 10 ns
+   * - ``clusterN_*`` budget outside
+     - 355 ps
+     - 320 ps
+     - the same share of the period
+   * - ``mem_req_*`` budget outside
+     - 440 ps
+     - 396 ps
+     - the same share of the period
+   * - ``apb_*`` budget outside
+     - 2.5 ns
+     - 2.5 ns
+     -
+   * - power on the sign-off workload
+     - 254.6 mW (58.6 mW a stop)
+     - 271.6 mW (62.5 mW a stop)
+     - at TT, on the same workload at each grade's clock (runs T15, DT1)
+   * - static IR drop, top and stop
+     - 1.54%, 0.30%
+     - 1.61%, 0.27%
+     - against 2% and 1% (runs T15, S9, DT1, DS1)
+   * - SRAM timing
+     - typical view with a 10% derate on delay
+     - typical view scaled by the kit's corner ratios on delay and checks
+     - both are estimates
+
+D's constraints (``hatysa_func.sdc`` and ``hatysa_shift.sdc`` in
+``build/handoff/D``) scale the SRAMs' typical views by corner: 1.56 at SS on
+delay and checks, 0.69 at FF on the early delay (Hatysa-RS specification,
+Speed grade D). They take the corner from the environment of the timing
+session: ``CORNER`` set to ``slow`` or ``fast``, or a ``CORNERS`` of one
+corner. Without either, they apply the slow corner's late values and the fast
+corner's early values together, which is pessimistic in both checks. The
+timing models in ``build/handoff/D`` were each written in a session of their
+own corner.
 
 ECO 2 collision register
 ~~~~~~~~~~~~~~~~~~~~~~~~
