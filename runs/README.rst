@@ -293,3 +293,86 @@ the paths or reports behind it, is in the file named in the first column.
      - 0
      - 3,024; 2,329; 2,378
      - 20,123; 12,996; 13,475
+   * - ``15_grade_d.rst`` (D1)
+     - ring_stop_1250, hatysa_1250
+     - global route, A's flow at 800 ps with D's constraints and SRAM
+       derates; pins not A's
+     - +11.6 (``ring_stop``), +22.1 (``hatysa``)
+     - 0
+     - +10.5, -3.9 at FF
+     - none
+     -
+     - 3,107; 2,439
+     - 20,711; 13,406
+   * - ``15_grade_d.rst`` (D2)
+     - ring_stop_1250, hatysa_1250
+     - ring stop routed, top at global route, pins copied from A
+     - +17.3, +28.8
+     - 0
+     - +9.9, -13.0 at FF
+     - top: 2 edges by a track at (286, 113)
+     - 0 (``ring_stop``)
+     - 3,101; 2,442
+     - 20,550; 13,318
+   * - ``15_grade_d.rst`` (D3)
+     - hatysa_1250
+     - global route, hold floor of 2 ps and the hold register at the middle
+       of the stops
+     - +13.2
+     - 0
+     - +11.3 at FF
+     - 1 edge at (189, 113)
+     -
+     - 2,482
+     - 13,883
+   * - ``15_grade_d.rst`` (D4)
+     - hatysa_1250
+     - global route, the hold register 10 um north
+     - +15.9
+     - 0
+     - +7.0 at FF
+     - 6 edges at (286, 113)
+     -
+     - 2,532
+     - 13,815
+   * - ``15_grade_d.rst`` (D5)
+     - hatysa_1250
+     - routed, with a 2.16 um strip kept free along the ring sides
+     - +10.8 (+14.1 at global route)
+     - 0
+     - +6.6 at FF
+     - none
+     - 0
+     - 2,443 at global route
+     - 13,649
+   * - ``15_grade_d.rst`` (DS1)
+     - ring_stop_1250
+     - sign-off of D5's ring stop: SIGNOFF PASS
+     - +28.1
+     - 0
+     - +10.6 at FF
+     -
+     - 0
+     - 3,063
+     - 20,550
+   * - ``15_grade_d.rst`` (DT1)
+     - hatysa_1250
+     - sign-off of D5's top: SIGNOFF PASS
+     - +7.6
+     - 0
+     - +5.9 at FF
+     -
+     - 0
+     - 2,403
+     - 13,649
+   * - ``15_grade_d.rst`` (DA)
+     - hatysa (A)
+     - flat timing of A's released layout under D's SRAM derates, an
+       analysis
+     - -20.8
+     - -157.8
+     - +10.3 at FF
+     -
+     -
+     -
+     -
