@@ -2,12 +2,12 @@ Run 15: speed grade D at 800 ps
 ===============================
 
 Revision D is revision A's RTL laid out again for a 1.25 GHz core clock
-(specification, Speed grade D). This record holds its first run, each fix that
-a report justified, and its sign-off. Every layout run here is at four
-threads; D1 to D4 were made again at commit 3bc7e66 after the machine was
-replaced and gave the same figures as their first runs. Timing at global route
-is the layout flow's own (placement parasitics of routed guides, both corners
-loaded); the sign-off and flat figures are extracted.
+(specification, Speed grade D). This record holds its first run, each fix that a
+report justified, and its sign-off. Every layout run here is at four threads.
+After the machine was replaced, D1 to D5 were made again with the layout scripts
+of commit c865ae7 and gave the same figures as their first runs. Timing at
+global route is the layout flow's own (parasitics estimated from the global routes,
+both corners loaded); the sign-off and flat figures are extracted.
 
 How each run is made
 --------------------
@@ -602,8 +602,10 @@ DT1 took 45 min 28 s at ``-j 8``, and the machine's memory in use peaked at
 Against A on the sign-off workload (A from runs S9 and T15): the ring stop
 draws 62.5 mW (58.6 mW in A, +6.7%) and the whole block 271.6 mW (254.6 mW,
 +6.7%), for a clock 11% faster. The ring stop has 2,654 SLVT cells of 20,550
-(12.9%, 5.8% in A); at TT they leak 43.1 uW of the standard cells' 49.7 uW
-(DS1's power report, ``instances.tsv``), while the 32 SRAMs leak 1.03 mW.
+(12.9%, 5.8% in A); at TT they leak 43.1 uW of the standard cells' 49.7 uW,
+against 20.9 uW of 27.2 uW in A, so the faster grade's SLVT costs 22.5 uW a
+stop, while the 32 SRAMs leak 1.03 mW in both (the power reports'
+``instances.tsv`` of DS1 and of A's ring stop in release run R3).
 
 Own checks of D
 ---------------
