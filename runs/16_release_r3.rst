@@ -1,5 +1,5 @@
-Release run R3 for release 1.1: stopped after A, B's ring stop and D
-====================================================================
+Release run R3 for release 1.1: stopped before C's top
+======================================================
 
 What was run
 ------------
@@ -21,10 +21,11 @@ taken about 4 h 40 min, more than this session had left. The run was therefore s
 done any work, and D's two levels were signed off next in the same clone with
 the same command that ``make signoff`` runs for them (``signoff run
 signoff/ring_stop_1250.toml -j 8 --release`` and ``hatysa_1250``), followed by
-``make checks-1250 handoff-D check-views-D``. ``hatysa_eco1`` and
-``hatysa_eco2`` were not signed off in this run, and the hand-off views of A,
-B and C were not built in it, so ``make signoff`` has not passed as a whole
-and release 1.1 is not made.
+``make checks-1250 handoff-D check-views-D``, and then ``signoff run
+signoff/hatysa_eco1.toml -j 8 --release``. ``hatysa_eco2`` was not signed off
+in this run, and B's and C's own checks and the hand-off views of A, B and C
+were not run in it, so ``make signoff`` has not passed as a whole and release
+1.1 is not made.
 
 The excerpt of the sign-off command's verdicts is
 ``runs/release_R3_excerpt.txt``.
@@ -68,13 +69,13 @@ Verdicts
      - 0.30%
      - 58.4
    * - ``hatysa_eco1`` (B)
-     - not run (stopped)
-     -
-     -
-     -
-     -
-     -
-     -
+     - SIGNOFF PASS, 31 checks; antenna, rebuilt and faults not applicable
+     - 3 of 3, 3 of 3, 63 of 63
+     - 24 of 24, 2 of 2
+     - +26.6
+     - +8.9
+     - 1.54%
+     - 253.7
    * - ``hatysa_eco2`` (C)
      - not run
      -
@@ -149,8 +150,7 @@ What is left for release 1.1
 ----------------------------
 
 The whole of ``make signoff SIGNOFF_RUN=--release SIGNOFF_JOBS=8`` from a
-clean checkout, with ``hatysa_eco1`` and ``hatysa_eco2`` signed off under
-``--release``, B's and C's own checks and the hand-off views of every revision
+clean checkout, with ``hatysa_eco2`` signed off under ``--release``, B's and C's own checks and the hand-off views of every revision
 in the same run. It takes about 4 h 40 min at ``-j 8``. The machine's memory
 in use peaked at 19.8 GB during R3, with the ECO and D layouts built beside
 the sign-off of A's ring stop.

@@ -377,14 +377,15 @@ the paths or reports behind it, is in the file named in the first column.
      -
      -
    * - ``16_release_r3.rst`` (R3)
-     - ring_stop, hatysa, ring_stop_eco1, ring_stop_1250, hatysa_1250
+     - ring_stop, hatysa, ring_stop_eco1, ring_stop_1250, hatysa_1250,
+       hatysa_eco1
      - release run from a clean checkout of ac0b4a1, stopped before
-       ``hatysa_eco1``: SIGNOFF PASS under the release bars at the five levels
+       ``hatysa_eco2``: SIGNOFF PASS under the release bars at the six levels
        run; every final DEF equal to release 1.0's and to DS1 and DT1's
-     - +20.2, +26.6, +20.2, +28.1, +7.6
+     - +20.2, +26.6, +20.2, +28.1, +7.6, +26.6
      - 0
-     - +10.5, +8.9, +10.5, +10.6, +5.9 at FF
+     - +10.5, +8.9, +10.5, +10.6, +5.9, +8.9 at FF
      - as S9, T15, E4, D5
      - 0
-     - as S9, T15, E4, DS1, DT1
-     - as S9, T15, E4, DS1, DT1
+     - as S9, T15, E4, DS1, DT1, B2
+     - as S9, T15, E4, DS1, DT1, B2
