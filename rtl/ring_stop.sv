@@ -112,6 +112,7 @@ module ring_stop
   logic                                          update_almost_full;
   logic [BANK_COUNT-1:0]                         update_read_request;
   logic [BANK_COUNT-1:0]                         update_read_grant;
+  logic                                          update_read_starved;
   logic [SRAM_ADDR_WIDTH-1:0]                    update_row;
   logic [BANK_COUNT-1:0]                         update_write;
   logic [BANK_COUNT-1:0]                         update_write_pending;
@@ -345,7 +346,8 @@ module ring_stop
     .write_way      (update_way),
     .write_entry    (update_entry),
     .release_valid  (victim_release),
-    .release_index  (victim_release_index)
+    .release_index  (victim_release_index),
+    .read_starved   (update_read_starved)
   );
 
   // Snoops to the cluster
@@ -364,12 +366,14 @@ module ring_stop
     .almost_full  (snoop_almost_full)
   );
 
-  // Request a ring hold when any queue reaches its threshold
+  // Request a ring hold when any queue reaches its threshold, or when the update engine's read has waited for its
+  // bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_request <= 1'b0;
     end else begin
-      hold_request <= snoop_almost_full || victim_almost_full || (|bank_almost_full) || update_almost_full;
+      hold_request <= snoop_almost_full || victim_almost_full || (|bank_almost_full) || update_almost_full
+          || update_read_starved;
     end
   end
 

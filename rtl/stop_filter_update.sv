@@ -36,8 +36,14 @@ module stop_filter_update
 
   // Confirmation to the victim buffer
   output logic                                          release_valid,
-  output logic [VICTIM_INDEX_WIDTH-1:0]                 release_index
+  output logic [VICTIM_INDEX_WIDTH-1:0]                 release_index,
+
+  // Ring hold request of a read that has waited for its bank
+  output logic                                          read_starved
 );
+
+  // Cycles that a read waits for its bank before it requests a ring hold
+  localparam int READ_WAIT_LIMIT = 3;
 
   logic                          compare_active;
   logic                          write_active;
@@ -56,6 +62,8 @@ module stop_filter_update
   logic [WAY_COUNT-1:0]          needs_write;
   logic                          write_needed;
   logic                          overwritten;
+  logic                          read_waiting;
+  logic [1:0]                    read_wait_q;
 
   assign bank = line_bank(head_line);
   assign row = line_row(head_line);
@@ -79,6 +87,23 @@ module stop_filter_update
       write_active <= compare_active;
     end
   end
+
+  // Count the cycles in which the read is refused, because lookups or pending writes take its bank, and request a
+  // ring hold once it has waited READ_WAIT_LIMIT cycles. The hold stops the lookups, the pending writes drain and
+  // the read gets its bank, so that no eviction or downgrade waits without bound.
+  assign read_waiting = |(read_request & ~read_grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_wait_q <= '0;
+    end else if (!read_waiting) begin
+      read_wait_q <= '0;
+    end else if (read_wait_q != 2'(READ_WAIT_LIMIT)) begin
+      read_wait_q <= read_wait_q + 1'b1;
+    end
+  end
+
+  assign read_starved = read_wait_q == 2'(READ_WAIT_LIMIT);
 
   // Compare in the cycle after the read, with pending writes and the decision stage applied
   assign bypass_valid = alloc_pending && (line_bank(alloc_line) == bank) && (line_row(alloc_line) == row);

@@ -26,6 +26,7 @@ module top_order_buffer
   logic                              read_pending_q;
   logic                              buffer_empty;
   logic                              buffer_full;
+  logic                              stage_stays_full;
   logic                              read_room;
   logic                              read_enable;
   logic                              write_enable;
@@ -42,16 +43,19 @@ module top_order_buffer
   assign buffer_full = count_q[ADDR_WIDTH];
   assign unread = count_q > {{ADDR_WIDTH{1'b0}}, read_pending_q};
 
-  // Read only if the output stage can take the word in the next cycle, since the macro keeps no output.
-  // A read waits while the skid register is full, so that the late ready input never meets a write.
-  assign read_room = read_pending_q ? (!out_valid || (!skid_valid && pop)) : !skid_valid;
+  // The output stage stays full through this cycle when both its registers hold words and none leaves. The word
+  // that leaves in this cycle (pop, from the late ready input) counts in each choice of the port below.
+  assign stage_stays_full = skid_valid && !pop;
+
+  // Read only if the output stage can take the word in the next cycle, since the macro keeps no output
+  assign read_room = read_pending_q ? (!out_valid || (!skid_valid && pop)) : !stage_stays_full;
   assign read_enable = unread && read_room;
 
-  // Pass the head straight on while nothing older is buffered or being read
-  assign direct = head_complete && buffer_empty && !skid_valid;
+  // Pass the head straight on while nothing older is buffered or being read and the output stage has room
+  assign direct = head_complete && buffer_empty && !stage_stays_full;
 
-  // Spill the head only while the output stage is full
-  assign write_enable = head_complete && skid_valid && !buffer_full;
+  // Spill the head only while the output stage is full and keeps its words
+  assign write_enable = head_complete && stage_stays_full && !buffer_full;
 
   assign release_head = direct || write_enable;
 
@@ -59,9 +63,10 @@ module top_order_buffer
   assign push = read_pending_q || direct;
   assign push_entry = read_pending_q ? sram_rdata[ENTRY_WIDTH-1:0] : head_entry;
 
-  // Drive both halves of the word with one port
+  // Drive both halves of the word with one port. A read needs room in the output stage and a write needs it full,
+  // so the address follows the stage alone, which keeps the head's completion off the late address path.
   assign sram_enable = read_enable || write_enable;
-  assign sram_addr = write_enable ? write_ptr_q : read_ptr_q;
+  assign sram_addr = stage_stays_full ? write_ptr_q : read_ptr_q;
   assign sram_wdata = {{(WORD_WIDTH-ENTRY_WIDTH){1'b0}}, head_entry};
   assign unused_spare_bits = sram_rdata[WORD_WIDTH-1:ENTRY_WIDTH];
 
