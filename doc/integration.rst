@@ -123,8 +123,8 @@ progress:
   ordered. The ring holds while a snoop-out queue is almost full, and a held ring
   orders nothing.
 * A cluster answers every back-invalidate with one confirmation carrying its
-  ``victim_index``. Unconfirmed back-invalidates also hold the ring once three
-  of them are outstanding in one stop.
+  ``victim_index``. Unconfirmed back-invalidates also hold the ring once 15 of
+  them are outstanding in one stop.
 * A cluster sends an eviction or downgrade update for each line it drops or
   downgrades after a forwarded snoop. Without it the filter keeps the line and
   later requests cause needless snoops.

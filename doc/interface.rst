@@ -49,7 +49,8 @@ Top-level ports
      - in
      - 1
      -
-     - APB clock ``apb_clk``, 5 ns
+     - APB clock ``apb_clk``, 5 ns, which may stop between APB accesses and
+       must run while ``rst_n`` is low
    * - ``presetn``
      - in
      - 1
@@ -285,7 +286,7 @@ Filter update
      - line address
    * - 42:41
      - ``kind``
-     - 0 eviction (the cluster no longer holds the line), 1 downgrade (the cluster holds it shared only), 2 back-invalidate confirmation, 3 reserved
+     - 0 eviction (the cluster no longer holds the line), 1 downgrade (the cluster holds it shared only), 2 back-invalidate confirmation, 3 reserved, ignored
    * - 46:43
      - ``victim_index``
      - for a confirmation, the ``victim_index`` of its back-invalidate; otherwise ignored
@@ -419,18 +420,26 @@ memory side receives it, in that one global order.
    * - A snoop-out, pending-write, victim or update queue reaches its almost-full threshold
      - The stop raises its hold request and the whole ring holds; queues keep
        draining and the ring resumes without loss.
+   * - The ring hold stops a lookup after its compare
+     - The lookup keeps the hit, state and victim that its compare found.
+       Updates applied during the hold, confirmations included, do not change
+       them, so the hold costs at worst a needless snoop or back-invalidate.
+       Its back-invalidate takes a victim-buffer entry that is free when it
+       commits.
    * - An APB access meets a core reset
      - The APB slave sees the core domain's reset through a two-flop ``pclk``
-       synchronizer. From the second ``pclk`` edge after ``rst_n`` asserts
-       until the second ``pclk`` edge after the core domain leaves reset, an
-       access that starts completes with ``apb_pslverr`` and read data 0, and
-       has no effect. An access that starts within two ``pclk`` edges of either
-       end of that interval, or that is in flight when the core reset asserts,
-       completes either normally or with ``apb_pslverr``. Its write may or may
-       not take effect, and its read data is free. An access that the slave
-       has not answered (``apb_pready`` high) 15 ns after the core reset
-       asserted is answered with ``apb_pslverr``; the master takes an answer
-       at the ``pclk`` edge after ``apb_pready`` rises.
+       synchronizer. An access starts at the ``pclk`` edge that samples its
+       setup phase (``apb_psel`` high, ``apb_penable`` low). From the second
+       ``pclk`` edge after ``rst_n`` asserts until the second ``pclk`` edge
+       after the core domain leaves reset, an access that starts completes
+       with ``apb_pslverr`` and read data 0, and has no effect. An access that
+       starts within two ``pclk`` edges of either end of that interval, or
+       that is in flight when the core reset asserts, completes either
+       normally or with ``apb_pslverr``. Its write may or may not take
+       effect, and its read data is free. An access in flight when the core
+       reset asserts that the slave has not answered (``apb_pready`` high)
+       15 ns later is answered with ``apb_pslverr``; the master takes an
+       answer at the ``pclk`` edge after ``apb_pready`` rises.
        The response pins change only at ``pclk`` edges, or fall when
        ``presetn`` asserts.
 
@@ -455,7 +464,8 @@ are part of the interface.
 Registers
 ---------
 
-Registers are 32 bits wide at word-aligned APB addresses. Reserved bits read 0
+Registers are 32 bits wide at word-aligned APB addresses. ``apb_paddr[1:0]``
+are ignored, so an unaligned address selects its word. Reserved bits read 0
 and ignore writes. Unmapped addresses read 0 and ignore writes without an
 error. Counters count up, wrap at 2\ :sup:`32`, and clear on any write.
 The registers live in the core domain, so an APB reset alone keeps their
@@ -543,7 +553,7 @@ values.
      - ``HOLD_REQUEST_CYCLES``
      - RW
      - 0
-     - cycles with this stop's hold request high
+     - cycles with this stop's hold request high, held cycles included
 
 An APB access takes a few ``pclk`` cycles to cross into the core domain and
 back, so ``apb_pready`` is low for a variable number of cycles. Accesses have no

@@ -386,8 +386,9 @@ The stop decodes its window of the configuration bus (``cfg_addr`` is the byte
 address within the 0x40 window). A write takes effect at the edge at which
 ``cfg_ack`` rises, one cycle after ``cfg_req``, and read data is driven with
 ``cfg_ack`` and is zero otherwise. The registers are listed in Hatysa-RS
-interface, Registers. Counters count events at un-held edges only, and a held
-lookup is counted once.
+interface, Registers. ``LOOKUP_COUNT``, ``HIT_COUNT``, ``BACK_INVAL_COUNT`` and
+``INJECT_COUNT`` count events at un-held edges only, and a held lookup is
+counted once.
 
 SRAM initialization sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~
