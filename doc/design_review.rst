@@ -40,7 +40,8 @@ argument.
      - high
      - Updates are applied in arrival order, and an allocation cancels every
        queued eviction and downgrade of its line. A full update queue raises
-       the hold request, so an update never waits without bound.
+       the hold request, and so does an update read that its bank has refused
+       in three cycles in a row, so an update never waits without bound.
      - message model; pipeline model; reference model; ``+test=victim``
        (stale evictions at every stop); ``+test=cancel`` (evictions of lines
        one address bit away are kept)

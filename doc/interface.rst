@@ -417,9 +417,11 @@ memory side receives it, in that one global order.
    * - A lookup and a filter write meet on one bank
      - The lookup wins the port. The write waits in the pending-write buffer,
        which every lookup of the same set reads, so the lookup sees it.
-   * - A snoop-out, pending-write, victim or update queue reaches its almost-full threshold
+   * - A snoop-out, pending-write, victim or update queue reaches its almost-full threshold,
+       or an eviction or downgrade is refused its bank in three cycles in a row
      - The stop raises its hold request and the whole ring holds; queues keep
-       draining and the ring resumes without loss.
+       draining, the refused update gets its bank, and the ring resumes without
+       loss.
    * - The ring hold stops a lookup after its compare
      - The lookup keeps the hit, state and victim that its compare found.
        Updates applied during the hold, confirmations included, do not change

@@ -335,9 +335,26 @@ cannot erase the newer entry. An update that is accepted later may be cancelled
 or applied, which can leave a line in the filter that the cluster has dropped.
 That costs a needless snoop, never a missed one.
 
-``cluster_upd_ready`` falls when one more transfer could fill the queue. The
-queue raises the hold request at the same level, so that lookups leave the banks
-free for the updates and no update waits without bound.
+``cluster_upd_ready`` falls when one more transfer could fill the queue, and
+the queue raises the hold request at the same level. The queue's level alone
+does not bound an update's wait, because lookups of one bank in every cycle
+refuse the engine's read while the queue holds a single update. The engine
+therefore counts the cycles in which its bank refuses its read (a lookup read
+or a pending write takes the port), and after three refused cycles in a row it
+raises the stop's hold request (``read_starved``). Counted from the read's
+first refused cycle *c*:
+
+* ``read_starved`` is high in cycle *c* + 3, ``hold_request`` from edge
+  *c* + 4 and ``ring_hold`` from edge *c* + 5, after which no lookup reads.
+* The pending-write buffer, at most four entries, then drains one entry per
+  cycle, because held stages commit no allocation.
+* The read gets its bank in cycle *c* + 9 at the latest, within ten cycles of
+  its first request. The compare follows in the next cycle, and the write
+  enters the pending-write buffer in the cycle after, where lookups see it
+  through the overlay.
+
+``read_starved`` falls in the cycle after the grant and ``ring_hold`` two edges
+later, so the hold ends by itself and lasts one to seven cycles.
 
 Snoop-out queue
 ~~~~~~~~~~~~~~~
@@ -487,8 +504,8 @@ The buffer is a 128-entry FIFO of 128-bit words in two ``fakeram7_128x64``
 side by side (86 bits used). The pair has one port, used for one read or one
 write per cycle, and moves completed entries in this order of choice:
 
-1. While the buffer is empty and no read is in flight, the table head goes
-   straight to the output stage (the bypass).
+1. While the buffer is empty, no read is in flight and the output stage has
+   room, the table head goes straight to the output stage (the bypass).
 2. While the buffer holds entries and the output stage can take a word in the
    next cycle, the port reads. The macro's output is valid only in that next
    cycle, so the read is issued only when the word has a place. Completed
@@ -497,19 +514,28 @@ write per cycle, and moves completed entries in this order of choice:
 3. While the output stage is full and keeps its words, the port writes the
    table head into the buffer.
 
-Because reads win the port, the memory side receives one entry per cycle from
-the buffer after a stall, and the bypass resumes once the buffer is
-empty.
+Each choice counts the word that leaves the output stage in the same cycle.
+The stage is full and keeps its words in a cycle only when both its registers
+hold words and none leaves, and only then is the port's address the write
+pointer.
+Otherwise it is the read pointer, so the address follows the output stage
+alone and not the table head.
+
+Because reads win the port and a leaving word makes room at once, a stall of
+*k* cycles costs the memory side exactly *k* cycles. After a stall that fills
+the output stage and the buffer, 130 words leave in the first 130 cycles, and
+the bypass resumes once the buffer is empty.
 
 Memory output stage
 ~~~~~~~~~~~~~~~~~~~
 
 The output stage is a two-entry skid register. ``mem_req_data`` comes straight
 from the output register, with the order tag from a 4-bit counter of the words
-sent since the core reset. ``mem_req_ready`` selects register loads and, through
-the word that leaves in the same cycle, the buffer's read enable. That path is
-budgeted under Timing budgets. ``mem_req_valid`` is ANDed with the synchronized
-core reset and falls as soon as the reset asserts.
+sent since the core reset. ``mem_req_ready`` selects the register loads and,
+through the word that leaves in the same cycle, the buffer's enable, address
+and write select. That path is budgeted under Timing budgets.
+``mem_req_valid`` is ANDed with the synchronized core reset and falls as soon
+as the reset asserts.
 
 Ring pipeline stage
 ~~~~~~~~~~~~~~~~~~~
@@ -522,15 +548,17 @@ Hold network
 ~~~~~~~~~~~~
 
 A stop raises ``hold_request`` from a register when its snoop-out queue,
-pending-write buffer, victim buffer or update queue reaches its threshold. The
-top ORs the four requests into the ``ring_hold`` register, which goes to the four
-stops, the ordering point and the ring pipeline stage in the same cycle. There it
-disables the clock gates (``clock_gate``) of the ring-synchronous registers:
-slot registers, lookup pipelines, response registers, the ordering point's
-stages and delay line, and the ring pipeline stage. Commits to queues and
-tables from a held stage are also qualified with ``ring_hold``. The filter
-banks, the capture registers, the update engine, the cluster ports and the
-memory side keep running. The queues drain and the hold ends by itself.
+pending-write buffer, victim buffer or update queue reaches its threshold, or
+when its bank has refused the update engine's read in three cycles in a row.
+The top ORs the four requests into the ``ring_hold`` register, which goes to
+the four stops, the ordering point and the ring pipeline stage in the same
+cycle. There it disables the clock gates (``clock_gate``) of the
+ring-synchronous registers: slot registers, lookup pipelines, response
+registers, the ordering point's stages and delay line, and the ring pipeline
+stage. Commits to queues and tables from a held stage are also qualified with
+``ring_hold``. The filter banks, the capture registers, the update engine, the
+cluster ports and the memory side keep running. The queues drain, a refused
+update read gets its bank, and the hold ends by itself.
 
 This is the hold-on-almost-full scheme of the associative-memory track-finding
 system paper, Section III.D (Data Flow, Event Synchronization and Processing).
@@ -553,7 +581,7 @@ the counted one, and the threshold is the depth less one.
    :header-rows: 1
    :widths: 24 18 34 24
 
-   * - Queue
+   * - Source
      - Depth
      - Hold request when
      - Entries in the worst case
@@ -573,6 +601,11 @@ the counted one, and the threshold is the depth less one.
      - 4
      - ready low (one transfer from full)
      - 4
+   * - update engine's read
+     - none
+     - read refused in three cycles in a row
+     - none: it guards no storage and bounds the read's wait for its bank
+       (see Filter update queue and cancellation)
 
 The cluster request and update ports use the same scheme on their ready
 outputs. The ready register falls when one more transfer could fill the queue,
@@ -1243,9 +1276,9 @@ Cluster and memory ports
      - 5,000 - 2,500 - 25
 
 Every cluster port is registered inside its stop. ``mem_req_ready`` is the
-tightest input because it reaches the buffer macros' enable: 423 ps less the
-macros' derated setup of 55 ps leaves 368 ps, about 330 ps after OCV
-(*estimate*).
+tightest input because it reaches the buffer macros' enable, address and write
+select: 423 ps less the macros' derated setup of 55 ps leaves 368 ps, about
+330 ps after OCV (*estimate*).
 
 Lookup stage
 ~~~~~~~~~~~~
@@ -1603,7 +1636,9 @@ model checks the coverage, overflow and hold properties above, and these:
 
 The update model leaves out other stops' requests and the choice among ways,
 both checked in the pipeline model, as well as the second bank, writes to the
-second row, write backs, the snoop-out queue and the merge stage. Its cluster
+second row, write backs, the snoop-out queue and the merge stage. It also
+leaves out the hold that an update read raises after three refused cycles
+(Filter update queue and cancellation). Its cluster
 sends no eviction or downgrade of a line while its own request for that line
 is outstanding, and drops the line only after that request completes or uses
 the outstanding data once as described below. The model also passes without
