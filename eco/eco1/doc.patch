@@ -1,6 +1,6 @@
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -359,3 +359,55 @@
+@@ -423,3 +423,55 @@
         snoop port at that edge, so their verdict no longer depends on the
         simulator's order.
       - ``+test=random +seed=1`` at gate level; ``+test=write_back_race``
@@ -110,7 +110,7 @@
  
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -210,6 +210,16 @@
+@@ -211,6 +211,16 @@
       - ``phase``
       - 0 empty, 1 unordered, 2 ordered, 3 done
  
@@ -127,7 +127,7 @@
  The response slot holds four 4-bit partial responses, stop ``n`` at bits
  ``4n+3:4n``. It trails its request by ``RESPONSE_LAG - 1`` = 4 cycles at every
  point of the ring, so a stop's partial response leaves it exactly
-@@ -393,6 +403,10 @@
+@@ -394,6 +404,10 @@
       - A retried request keeps its slot and meets the ordering point again a
         lap later, so a later request of the same cluster can be ordered
         first. Only the global order is promised.
@@ -138,7 +138,7 @@
     * - A request meets the in-flight table with too few free entries
       - It is retried, whatever its line, so the table never overflows.
     * - An ordered request hits a line in another stop's filter
-@@ -516,9 +530,9 @@
+@@ -528,9 +542,9 @@
     * - 0x100 + 0x40 n + 0x04
       - ``STOP_STATUS``
       - RO
@@ -150,9 +150,9 @@
     * - 0x100 + 0x40 n + 0x08
       - ``LOOKUP_COUNT``
       - RW
-@@ -545,6 +559,10 @@
+@@ -557,6 +571,10 @@
       - 0
-      - cycles with this stop's hold request high
+      - cycles with this stop's hold request high, held cycles included
  
 +``STOP_STATUS.stepping`` gives the stepping of the ring stop. It reads 1 in a
 +stop that fills only slots that arrive empty (Hatysa-RS specification, ECO 1),
@@ -196,7 +196,7 @@
     * - ordered, owner not ``n``, and ``n`` is 0
       - done
     * - unordered, owner ``n``
-@@ -745,43 +746,57 @@
+@@ -800,43 +801,57 @@
  Throughput
  ----------
  
@@ -269,7 +269,7 @@
  * The requests go to consecutive lines. They then alternate banks and do not
    collide in the in-flight table.
  * The cluster sends no eviction or downgrade updates in the window, since each
-@@ -795,7 +810,7 @@
+@@ -850,7 +865,7 @@
  
  A memory-side stall fills the output stage and then the buffer. After it the
  buffer drains at one entry per cycle while the table fills to its retry
@@ -278,7 +278,7 @@
  
  Snoop-out queue depth
  ~~~~~~~~~~~~~~~~~~~~~
-@@ -1511,3 +1526,150 @@
+@@ -1822,3 +1837,150 @@
  allocation in the decision stage, and it costs two gates in a path with slack.
  Because no test can fail it, a mutant run that draws it would show a survivor
  that no better test can kill.

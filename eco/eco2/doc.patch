@@ -1,6 +1,6 @@
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -364,8 +364,8 @@
+@@ -428,8 +428,8 @@
  ----------
  
  The ECOs were reviewed in the same way, first as a plan (rows E) and then as
@@ -11,7 +11,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -388,6 +388,58 @@
+@@ -452,6 +452,58 @@
         loaded clusters, and the testbench prints them. The marked-slot rule
         that keeps 1.0 is recorded as not taken.
       - ``+test=eco1_rates`` (rates and shares of revisions B and C)
@@ -70,7 +70,7 @@
     * - R-E4
       - The ECO 1 section said that no register changes and that ``ID`` still
         reads 0x4852_0100, which holds for revision B only. Revision B also
-@@ -399,6 +451,16 @@
+@@ -463,6 +515,16 @@
         reads ``STOP_STATUS.stepping`` (bit 8, reserved in A) as 1, a constant
         in the stop's read data, so the top is not touched.
       - ``+test=registers`` (``STOP_STATUS`` of every stop)
@@ -121,7 +121,7 @@
  Outline and the notch
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -379,25 +379,67 @@
+@@ -380,25 +380,67 @@
  Ordering and meeting cases
  --------------------------
  
@@ -195,7 +195,7 @@
     * - One cluster sends requests for different lines while the table is
         nearly full
       - A retried request keeps its slot and meets the ordering point again a
-@@ -486,8 +528,8 @@
+@@ -498,8 +540,8 @@
     * - 0x000
       - ``ID``
       - RO
@@ -206,7 +206,7 @@
     * - 0x004
       - ``CTRL``
       - RW
-@@ -501,6 +543,11 @@
+@@ -513,6 +555,11 @@
       - 0
       - bit 0 ``ring_hold``; bits 6:1 in-flight entries (0 to 32); bits 14:7
         buffered entries (0 to 128)
@@ -218,7 +218,7 @@
     * - 0x010
       - ``ORDERED_COUNT``
       - RW
-@@ -563,6 +610,40 @@
+@@ -575,6 +622,40 @@
  stop that fills only slots that arrive empty (Hatysa-RS specification, ECO 1),
  and 0 in the base design, in which the bit is reserved.
  
@@ -259,7 +259,7 @@
  An APB access takes a few ``pclk`` cycles to cross into the core domain and
  back, so ``apb_pready`` is low for a variable number of cycles. Accesses have no
  side effect on reads.
-@@ -576,11 +657,12 @@
+@@ -588,11 +669,12 @@
     * - Event
       - Outcome
     * - ``rst_n`` asserted
@@ -290,7 +290,7 @@
  3. **Lap.** The ordered slot passes stops 3, 2, 1 and 0. Each stop, the owner
     included, looks it up. The owner allocates the line in its filter, and the
     other stops forward a snoop to their clusters on a hit.
-@@ -394,7 +396,8 @@
+@@ -433,7 +435,8 @@
       - Storage
       - Function
     * - ordering point
@@ -300,7 +300,7 @@
       - orders or retries each unordered slot, times the response capture
     * - in-flight table
       - 32 entries {valid, complete, owner, request, response}
-@@ -415,7 +418,7 @@
+@@ -454,7 +457,7 @@
       - ``pclk`` registers, two synchronizers
       - APB protocol and the crossing
     * - register block
@@ -309,7 +309,7 @@
       - top registers, configuration bus to the stops
     * - reset synchronizers
       - two ``reset_sync``
-@@ -429,7 +432,8 @@
+@@ -468,7 +471,8 @@
  all valid in-flight entries and with the new order still in the output
  register, which is written into the table at the following un-held edge. The
  slot becomes ordered when ``CTRL.order_enable`` is set, the table has more than
@@ -319,7 +319,7 @@
  stays unordered and ``RETRY_COUNT`` counts it. Other phases pass unchanged. The
  output register drives ``ring_req_out`` to ``u_stop3``, and the response output
  is zero.
-@@ -1673,3 +1677,334 @@
+@@ -1984,3 +1988,334 @@
  The models were not rerun for ECO 1. The rule only withholds fills, so every
  slot sequence of revision B is one that the message model reaches when the
  cluster's next request arrives later.
