@@ -220,6 +220,17 @@ report_clock_skew -digits 1
 report_worst_slack -max
 report_worst_slack -min
 
+# Give each listed macro input a buffer of its own beside the pin, where the settings list them
+if {[info exists macro_input_pins]} {
+    foreach pin [get_pins $macro_input_pins] {
+        insert_buffer -buffer_cell $macro_input_buffer -load_pins $pin -buffer_name macro_input_buffer \
+            -net_name macro_input_net
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "Clock tree: [llength [get_pins $macro_input_pins]] macro inputs buffered"
+}
+
 # Repair setup at the slow corner and hold at both, with a little hold in hand for routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin

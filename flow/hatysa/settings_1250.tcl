@@ -13,3 +13,9 @@ set hold_floor_margin 2
 # A strip of 2.16 um (eight rows) along each partition's ring side kept free of logic. Without it the gcells just
 # outside stop 0's and stop 1's ring pins took 104% of what detailed routing can fill at global route.
 set pin_strip 2.16
+
+# A buffer of its own at each address and write select pin of the order buffer's SRAMs. The late mem_req_ready
+# selects them through muxes that drove both macros over long wires, and their slow edges at SS spread the path
+# wider than the window between setup at SS and hold at FF.
+set macro_input_pins {u_order_buffer.u_sram_*.u_macro/addr_in* u_order_buffer.u_sram_*.u_macro/we_in}
+set macro_input_buffer BUFx4_ASAP7_75t_R
