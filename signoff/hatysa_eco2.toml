@@ -14,27 +14,26 @@ gds = "build/hatysa_eco2/final/hatysa.gds"
 [frozen]
 start = "build/hatysa_eco1/final/hatysa.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The ECO's new registers are new sinks of the leaves of the clock tree, and the cells that it removed are those whose
-# signals the netlist update builds anew from the new netlist (the ECO stage's change report lists them)
+# The ECO's new registers are new sinks of the leaves of the clock tree. The cells that it removed are those whose
+# signals the netlist update builds anew from the new netlist, and the cells that it moved are resized cells that
+# legalization shifted. The names below are written by scripts/frozen_except.py from the ECO stage's change report
+# (build/hatysa_eco2/reports/14_eco.changes), after the four patterns of the new registers.
 except = [
-    "u_ordering_point.waiting_valid_q*", "u_ordering_point.waiting_owner_q*", "u_ordering_point.waiting_line_q*",
+    "u_ordering_point.waiting_valid_q*",
+    "u_ordering_point.waiting_owner_q*",
+    "u_ordering_point.waiting_line_q*",
     "u_registers.ownership_only_q*",
-    "_10430_", "_11186_", "_11247_", "_11296_", "_11302_", "_11317_", "_11318_", "_13388_", "_13393_", "_13394_",
-    "_13448_", "_13484_", "_13509_", "_13571_", "_13572_", "_13573_", "_13614_", "_13617_", "_13634_", "_13651_",
-    "_13714_", "_13738_", "_13745_", "_13770_", "_13799_", "_13800_", "_13860_", "_13861_", "_13873_", "_13923_",
-    "_13924_", "_13925_", "_13926_", "_13946_", "_13947_", "_13965_", "_13967_", "_13971_", "_13973_", "_13976_",
-    "_13978_", "_13988_", "_13989_", "_14006_", "_14047_", "_14110_", "_14111_", "_14124_", "_14129_", "_14173_",
-    "_14174_", "_14175_", "_14176_", "_14252_", "_14254_", "_14255_", "_14267_", "_14285_", "_14358_", "_14359_",
-    "_14419_", "_14420_", "_14437_", "_14438_", "_14439_", "_14440_", "_14443_", "_14462_", "_14463_", "_14492_",
-    "_14493_", "_14494_", "_14500_", "_14524_", "_14575_", "_14586_", "_14587_", "_14588_", "_14601_", "_14602_",
-    "_14603_", "_14659_", "_14662_", "_14663_", "_14664_", "_14666_", "_14676_", "_14725_", "_14726_", "_14727_",
-    "_14728_", "_14729_", "_14771_", "_14774_", "_14775_", "_14776_", "_14787_", "_14788_", "_14794_", "_14854_",
-    "_14870_", "_14872_", "_14878_", "_14888_", "_14889_", "_14893_", "_14907_", "_14908_", "_14910_", "_14958_",
-    "_14964_", "_14970_", "_14971_", "_15007_", "_15011_", "_15012_", "_15013_", "_15031_", "_15032_", "_15033_",
-    "_15063_", "_15064_", "_15109_", "_15112_", "_15113_", "_15150_", "_15155_", "_15156_", "_15157_", "_15176_",
-    "_15177_", "_15181_", "_15186_", "_15205_", "hold4699", "hold4955", "remap3045", "remap3046", "remap4032"
+    "_12799_", "_12803_", "_12808_", "_12809_", "_12810_", "_13267_", "_13268_", "_13312_", "_13328_", "_13393_",
+    "_13407_", "_13409_", "_13410_", "_13454_", "_13491_", "_13552_", "_13596_", "_13610_", "_13634_", "_13637_",
+    "_13638_", "_13639_", "_13640_", "_13702_", "_13735_", "_13750_", "_13751_", "_13789_", "_13814_", "_13841_",
+    "_13850_", "_13855_", "_13858_", "_13919_", "_13980_", "_13981_", "_13982_", "_14006_", "_14067_", "_14068_",
+    "_14220_", "_14250_", "_14251_", "_14252_", "_14254_", "_14353_", "_14438_", "_14439_", "_14440_", "_14484_",
+    "_14502_", "_14582_", "_14602_", "_14627_", "_14671_", "_14677_", "_14679_", "_14688_", "_14689_", "_14732_",
+    "_14750_", "_14786_", "_14811_", "_14854_", "_14872_", "_14873_", "_14901_", "_14937_", "_14982_", "_15063_",
+    "_15064_", "_15125_", "_15169_", "_15181_", "_15186_", "_15247_", "_15248_", "_15249_", "hold4307", "hold4599",
+    "hold4802"
 ]
-reason = "ECO 2 adds the collision rule's enable and its 44-flop waiting register, each hung on the clock leaf of a register of its own unit and stitched into that unit's chain, and its netlist update removes 139 cells whose signals the new netlist builds anew; no other cell of the start moves or goes"
+reason = "ECO 2 adds the collision rule's enable and its 44-flop waiting register, each hung on the clock leaf of a register of its own unit and stitched into that unit's chain; its netlist update removes 77 cells whose signals the new netlist builds anew, and legalization moves 4 of the 34 resized cells; no other cell of the start moves or goes"
 
 # Cells that the ECO moves, which the specification's late changes bound to 3% of the placed cells; adding and
 # resizing cells is free
