@@ -2400,6 +2400,252 @@ module hatysa_tb;
     check_counters("random", 0, 0);
   endtask
 
+  // Case: an eviction in stop 2 while cluster 0's write backs look up its bank in every cycle
+
+  // An eviction accepted with an empty update queue takes effect for lookups within 15 cycles, whatever the lookups:
+  // its read asks for the bank within two cycles, gets it by the tenth cycle after asking because a refused read
+  // holds the ring, and compares and writes through the pending-write buffer, which lookups see at once, in the two
+  // cycles after that. A write back taken from cluster 0 at or after that cycle is ordered, and looked up, later.
+  localparam int STARVE_BOUND = 15;
+  localparam int STARVE_REQUESTS = 1024;
+  localparam int STARVE_PERIOD = 64;
+  localparam int STARVE_TIMED = 5 * STARVE_PERIOD - 1;
+
+  bit starve_watch = 0;
+  line_t starve_line;
+  longint unsigned starve_bound_cycle;
+  int starve_accepted;
+  longint unsigned starve_taken_at [int];
+  longint unsigned starve_taken [$];
+  int starve_early_words;
+  int starve_early_snooped;
+  int starve_late_words;
+  int starve_late_snooped;
+  int starve_early_snoops;
+  int starve_late_snoops;
+
+  function automatic bit starve_late(logic [7:0] txn);
+    return starve_taken_at.exists(int'(txn)) && starve_taken_at[int'(txn)] >= starve_bound_cycle;
+  endfunction
+
+  // Watch cluster 0's write backs of the line at the memory side, and the snoops of the line at cluster 2
+  always @(posedge clk) begin
+    request_t offered;
+    mem_req_t word;
+    snoop_t snoop;
+    if (rst_n && starve_watch) begin
+      offered = request_t'(req_data[0]);
+      if (req_valid[0] === 1'b1 && req_ready[0] === 1'b1) begin
+        starve_accepted++;
+        if (offered.line_addr == starve_line) begin
+          starve_taken_at[int'(offered.txn_id)] = cycle;
+          starve_taken.push_back(cycle);
+        end
+      end
+      word = mem_req_t'(mem_data);
+      if (mem_valid === 1'b1 && mem_ready === 1'b1 && word.owner == 2'd0 && word.request.line_addr == starve_line) begin
+        if (starve_late(word.request.txn_id)) begin
+          starve_late_words++;
+          if (partial_in(word.response, 2).snooped) begin
+            starve_late_snooped++;
+            bench_fail($sformatf("update starve: write back of %h taken at cycle %0d, %0d cycles after the eviction was accepted, still snooped at stop 2",
+                                 starve_line, starve_taken_at[int'(word.request.txn_id)], starve_taken_at[int'(word.request.txn_id)] - (starve_bound_cycle - STARVE_BOUND)));
+          end
+        end else begin
+          starve_early_words++;
+          if (partial_in(word.response, 2).snooped) starve_early_snooped++;
+        end
+      end
+      snoop = snoop_t'(snp_data[2]);
+      if (snp_valid[2] === 1'b1 && snp_ready[2] === 1'b1 && snoop.kind == SNOOP_FORWARD && snoop.line_addr == starve_line) begin
+        if (snoop.stop == 2'd0 && starve_late(snoop.txn_id)) begin
+          starve_late_snoops++;
+          bench_fail($sformatf("update starve: stop 2 forwards a snoop of %h at cycle %0d for cluster 0's write back txn %0d, taken after the bound",
+                               starve_line, cycle, snoop.txn_id));
+        end else begin
+          starve_early_snoops++;
+        end
+      end
+    end
+  end
+
+  task automatic run_update_starve();
+    logic [RESPONSE_WIDTH-1:0] response;
+    line_t stream_base = 41'h0_0500_0000;
+    longint unsigned accepted;
+    longint unsigned first_late = 0;
+    int errors_before;
+    $display("update starve: cluster 2 evicts a line while cluster 0's write backs look up bank 0 in every cycle");
+    start_up();
+    errors_before = bench_errors + model.errors;
+
+    // Cluster 2 reads the line, which stop 2 allocates in bank 0
+    starve_line = make_line(32'h0088_0100, 9'h0A4);
+    send(2, starve_line, REQ_READ_SHARED);
+    wait_response(2, starve_line, 2000, response);
+    if (!partial_in(response, 2).allocated) bench_fail($sformatf("update starve: stop 2 did not allocate %h", starve_line));
+    wait_idle(3000, "update starve set-up");
+
+    // Stream write backs of bank 0 lines held by no cluster, with one of the line every 64 requests
+    starve_bound_cycle = '1;
+    starve_accepted = 0;
+    starve_taken_at.delete();
+    starve_taken.delete();
+    starve_early_words = 0;
+    starve_early_snooped = 0;
+    starve_late_words = 0;
+    starve_late_snooped = 0;
+    starve_early_snoops = 0;
+    starve_late_snoops = 0;
+    starve_watch = 1;
+    for (int i = 0; i < STARVE_REQUESTS; i++) begin
+      send(0, (i % STARVE_PERIOD == STARVE_PERIOD - 1) ? starve_line : salted(stream_base + line_t'(2 * i)), REQ_WRITE_BACK);
+    end
+
+    // Time the eviction so that the fifth write back of the line is the first taken at the bound
+    while (starve_accepted < STARVE_TIMED - STARVE_BOUND - 2) @(posedge clk);
+    #0.1;
+    update_cycle_of[2].delete(starve_line);
+    send_update(2, starve_line, UPDATE_EVICT);
+    while (!update_cycle_of[2].exists(starve_line)) @(posedge clk);
+    accepted = update_cycle_of[2][starve_line];
+    starve_bound_cycle = accepted + STARVE_BOUND;
+    $display("  eviction of %h accepted at cycle %0d, %0d requests into the stream; bound at cycle %0d", starve_line, accepted, starve_accepted, starve_bound_cycle);
+    wait_idle(20000, "update starve stream");
+    starve_watch = 0;
+    foreach (starve_taken[i]) if (starve_taken[i] >= starve_bound_cycle && first_late == 0) first_late = starve_taken[i];
+    $display("  first write back of %h after the bound taken %0d cycles after the eviction was accepted", starve_line, first_late - accepted);
+
+    $display("  write backs of %h: %0d before the bound (%0d snooped at stop 2), %0d after it (%0d snooped); snoops at cluster 2: %0d before, %0d after",
+             starve_line, starve_early_words, starve_early_snooped, starve_late_words, starve_late_snooped, starve_early_snoops, starve_late_snoops);
+    if (starve_early_snooped == 0) bench_fail("update starve: no write back before the eviction was snooped at stop 2, so the case never held the line");
+    if (starve_late_words < (STARVE_REQUESTS - STARVE_TIMED) / STARVE_PERIOD) begin
+      bench_fail($sformatf("update starve: only %0d write backs of the line were taken after the bound", starve_late_words));
+    end
+    if (bench_errors + model.errors != errors_before) $error("update starve: the eviction of %h did not take effect within %0d cycles of its acceptance", starve_line, STARVE_BOUND);
+  endtask
+
+  // Case: memory-side stalls in cluster 0's stream, each of which must cost the output no more cycles than it lasts
+
+  // Cycles of the memory side, with valid and ready as they stood at each edge
+  bit output_watch = 0;
+  bit output_valid [$];
+  bit output_ready [$];
+
+  always @(posedge clk) begin
+    if (rst_n && output_watch) begin
+      output_valid.push_back(mem_valid === 1'b1);
+      output_ready.push_back(mem_ready === 1'b1);
+    end
+  end
+
+  task automatic start_output_log();
+    output_valid.delete();
+    output_ready.delete();
+    output_watch = 1;
+  endtask
+
+  // Wait until every request is out, without the settling of wait_idle
+  task automatic wait_drained(input int limit, input string phase);
+    int waited = 0;
+    while (!(clusters_quiet() && model.loose_ends(0) == 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) bench_fail($sformatf("%s did not drain within %0d cycles", phase, limit));
+    wait_cycles(20);
+  endtask
+
+  localparam int BUBBLE_BURST = 64;
+  localparam int BUBBLE_LEAD = 20;
+  localparam int BUBBLE_LONGEST = 16;
+  localparam int DRAIN_WORDS = 130;
+
+  // Stall the memory side for k cycles in the middle of a burst from an idle ring
+  task automatic bubble_burst(input int k, input line_t base);
+    longint unsigned seen_before = ordered_seen;
+    int first = -1;
+    int last = -1;
+    int words = 0;
+    int idle = 0;
+    int stalled = 0;
+    start_output_log();
+    stream(0, base, BUBBLE_BURST, 1, REQ_READ_SHARED);
+    while (ordered_seen - seen_before < BUBBLE_LEAD) @(posedge clk);
+    #0.1;
+    mem_blocked = 1;
+    wait_cycles(k);
+    #0.1;
+    mem_blocked = 0;
+    wait_drained(3000, $sformatf("stall bubble burst %0d", k));
+    output_watch = 0;
+
+    // Count the words, and the idle and stalled cycles between the first word and the last
+    foreach (output_valid[i]) begin
+      if (output_valid[i] && output_ready[i]) begin
+        if (first < 0) first = i;
+        last = i;
+        words++;
+      end
+    end
+    for (int i = first; i >= 0 && i <= last; i++) begin
+      if (!output_valid[i]) idle++;
+      else if (!output_ready[i]) stalled++;
+    end
+    $display("  %0d-cycle stall: %0d words in %0d cycles, %0d stalled and %0d idle", k, words, last - first + 1, stalled, idle);
+    if (words != BUBBLE_BURST || stalled != k) bench_fail($sformatf("stall bubble: burst with a %0d-cycle stall gave %0d words and %0d stalled cycles", k, words, stalled));
+    if (idle != 0 || last - first + 1 != BUBBLE_BURST + k) begin
+      bench_fail($sformatf("stall bubble: a %0d-cycle stall cost %0d output cycles (%0d idle)", k, last - first + 1 - BUBBLE_BURST, idle));
+    end
+  endtask
+
+  // Stall the memory side until the output stage and the buffer are full, then count the words that leave
+  task automatic bubble_fill(input int stall_length);
+    logic [31:0] status;
+    longint unsigned seen_before = ordered_seen;
+    longint unsigned start;
+    int released = -1;
+    int words = 0;
+    int first_idle = -1;
+    $display("stall bubble: the memory side stalls for %0d cycles, which fills the output stage and the buffer", stall_length);
+    stream(0, 41'h0_0540_0000, 600, 1, REQ_READ_SHARED);
+    while (ordered_seen - seen_before < BUBBLE_LEAD) @(posedge clk);
+    #0.1;
+    start_output_log();
+    mem_blocked = 1;
+    start = cycle;
+    wait_cycles(stall_length - 60);
+    apb_read(ADDR_STATUS, status);
+    $display("  STATUS %h near the end of the stall: in-flight %0d, buffered %0d", status, status[6:1], status[14:7]);
+    if (status[14:7] != 128) bench_fail($sformatf("stall bubble: STATUS %h after %0d stalled cycles, expected a full buffer", status, cycle - start));
+    while (cycle < start + longint'(stall_length)) @(posedge clk);
+    #0.1;
+    mem_blocked = 0;
+    wait_cycles(DRAIN_WORDS + 20);
+    output_watch = 0;
+
+    // Count the words in the first cycles with ready high again
+    for (int i = 1; i < output_ready.size() && released < 0; i++) if (output_ready[i] && !output_ready[i - 1]) released = i;
+    for (int i = released; i >= 0 && i < released + DRAIN_WORDS && i < output_valid.size(); i++) begin
+      if (output_valid[i] && output_ready[i]) words++;
+      else if (first_idle < 0) first_idle = i - released;
+    end
+    if (first_idle < 0) $display("  %0d words in the first %0d cycles after the stall, none idle", words, DRAIN_WORDS);
+    else $display("  %0d words in the first %0d cycles after the stall, the first idle cycle %0d cycles after it", words, DRAIN_WORDS, first_idle);
+    if (released < 0 || words != DRAIN_WORDS) bench_fail($sformatf("stall bubble: %0d words in the first %0d cycles after a stall that filled the buffer", words, DRAIN_WORDS));
+    wait_drained(20000, "stall bubble fill");
+  endtask
+
+  task automatic run_stall_bubble();
+    int errors_before;
+    $display("stall bubble: cluster 0 streams, the memory side stalls for 1 to %0d cycles in a burst", BUBBLE_LONGEST);
+    start_up();
+    errors_before = bench_errors + model.errors;
+    for (int k = 1; k <= BUBBLE_LONGEST; k++) bubble_burst(k, 41'h0_0520_0000 + line_t'(k) * 41'h100);
+    bubble_fill(900);
+    if (bench_errors + model.errors != errors_before) $error("stall bubble: a memory-side stall cost the output more cycles than it lasted");
+  endtask
+
   // Wait for a cycle number, just after its edge, so that the cluster drivers act at the next edge
   task automatic at_cycle(input longint unsigned when);
     while (cycle < when) @(posedge clk);
@@ -3479,6 +3725,18 @@ module hatysa_tb;
     current_test = -1;
   end
 
+  initial forever begin
+    wait (current_test == 22);
+    run_update_starve();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 23);
+    run_stall_bubble();
+    current_test = -1;
+  end
+
   // Watchdog
   initial begin
     #80000;
@@ -3567,6 +3825,8 @@ module hatysa_tb;
           "victim_lines": test_number = 19;
           "apb_core_reset": test_number = 20;
           "write_back_race": test_number = 21;
+          "update_starve": test_number = 22;
+          "stall_bubble": test_number = 23;
           default: bench_fail($sformatf("unknown test %s", tests[t]));
         endcase
         if (test_number >= 0) begin
