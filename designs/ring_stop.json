@@ -59,10 +59,10 @@
     "instance": "dut.u_stop0",
     "plusargs": [
       "+test=workload",
-      "+test=stall",
+      "+test=stall,stall_bubble",
       "+test=bank_budget",
       "+test=share",
-      "+test=core_reset",
+      "+test=core_reset,update_starve",
       "+test=apb_reset,alloc_window,confirm_leak,fill_overtake,hold_capture,evict_race,victim_entries,evict_pending,victim_unique,victim_lines,write_back_race",
       "+test=victim",
       "+test=hold",
