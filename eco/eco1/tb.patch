@@ -4,12 +4,12 @@
      "inc": [],
      "plusargs": [
        "+test=workload",
--      "+test=stall",
+-      "+test=stall,stall_bubble",
 -      "+test=bank_budget",
 -      "+test=share",
--      "+test=core_reset",
-+      "+test=stall,bank_budget",
-+      "+test=share,core_reset",
+-      "+test=core_reset,update_starve",
++      "+test=stall,bank_budget,stall_bubble",
++      "+test=share,core_reset,update_starve",
        "+test=apb_reset,alloc_window,confirm_leak,fill_overtake,hold_capture,evict_race,victim_entries,evict_pending,victim_unique,victim_lines,apb_core_reset,write_back_race",
        "+test=victim",
        "+test=hold",
@@ -29,12 +29,12 @@
      "instance": "dut.u_stop0",
      "plusargs": [
        "+test=workload",
--      "+test=stall",
+-      "+test=stall,stall_bubble",
 -      "+test=bank_budget",
 -      "+test=share",
--      "+test=core_reset",
-+      "+test=stall,bank_budget",
-+      "+test=share,core_reset",
+-      "+test=core_reset,update_starve",
++      "+test=stall,bank_budget,stall_bubble",
++      "+test=share,core_reset,update_starve",
        "+test=apb_reset,alloc_window,confirm_leak,fill_overtake,hold_capture,evict_race,victim_entries,evict_pending,victim_unique,victim_lines,write_back_race",
        "+test=victim",
        "+test=hold",
@@ -157,7 +157,74 @@
      for (int s = 0; s < STOP_COUNT; s++) begin
        apb_write(stop_register(s, OFFSET_STOP_CTRL), 32'hFFFF_FFFE);
        expect_register(stop_register(s, OFFSET_STOP_CTRL), 32'h0, $sformatf("STOP_CTRL %0d reserved bits", s));
-@@ -3343,6 +3370,310 @@
+@@ -2556,49 +2583,9 @@
+     wait_cycles(20);
+   endtask
+ 
+-  localparam int BUBBLE_BURST = 64;
+   localparam int BUBBLE_LEAD = 20;
+-  localparam int BUBBLE_LONGEST = 16;
+   localparam int DRAIN_WORDS = 130;
+ 
+-  // Stall the memory side for k cycles in the middle of a burst from an idle ring
+-  task automatic bubble_burst(input int k, input line_t base);
+-    longint unsigned seen_before = ordered_seen;
+-    int first = -1;
+-    int last = -1;
+-    int words = 0;
+-    int idle = 0;
+-    int stalled = 0;
+-    start_output_log();
+-    stream(0, base, BUBBLE_BURST, 1, REQ_READ_SHARED);
+-    while (ordered_seen - seen_before < BUBBLE_LEAD) @(posedge clk);
+-    #0.1;
+-    mem_blocked = 1;
+-    wait_cycles(k);
+-    #0.1;
+-    mem_blocked = 0;
+-    wait_drained(3000, $sformatf("stall bubble burst %0d", k));
+-    output_watch = 0;
+-
+-    // Count the words, and the idle and stalled cycles between the first word and the last
+-    foreach (output_valid[i]) begin
+-      if (output_valid[i] && output_ready[i]) begin
+-        if (first < 0) first = i;
+-        last = i;
+-        words++;
+-      end
+-    end
+-    for (int i = first; i >= 0 && i <= last; i++) begin
+-      if (!output_valid[i]) idle++;
+-      else if (!output_ready[i]) stalled++;
+-    end
+-    $display("  %0d-cycle stall: %0d words in %0d cycles, %0d stalled and %0d idle", k, words, last - first + 1, stalled, idle);
+-    if (words != BUBBLE_BURST || stalled != k) bench_fail($sformatf("stall bubble: burst with a %0d-cycle stall gave %0d words and %0d stalled cycles", k, words, stalled));
+-    if (idle != 0 || last - first + 1 != BUBBLE_BURST + k) begin
+-      bench_fail($sformatf("stall bubble: a %0d-cycle stall cost %0d output cycles (%0d idle)", k, last - first + 1 - BUBBLE_BURST, idle));
+-    end
+-  endtask
+-
+   // Stall the memory side until the output stage and the buffer are full, then count the words that leave
+   task automatic bubble_fill(input int stall_length);
+     logic [31:0] status;
+@@ -2638,11 +2625,13 @@
+ 
+   task automatic run_stall_bubble();
+     int errors_before;
+-    $display("stall bubble: cluster 0 streams, the memory side stalls for 1 to %0d cycles in a burst", BUBBLE_LONGEST);
++    $display("stall bubble: cluster 0 streams, the memory side stalls until the output stage and the buffer are full");
+     start_up();
+     errors_before = bench_errors + model.errors;
+-    for (int k = 1; k <= BUBBLE_LONGEST; k++) bubble_burst(k, 41'h0_0520_0000 + line_t'(k) * 41'h100);
+-    bubble_fill(900);
++
++    // Under ECO 1 the stream orders one request every two cycles and the output catches up after a short stall, so
++    // only the long stall applies, lengthened for the lower rate
++    bubble_fill(1400);
+     if (bench_errors + model.errors != errors_before) $error("stall bubble: a memory-side stall cost the output more cycles than it lasted");
+   endtask
+ 
+@@ -3589,6 +3578,310 @@
      wait_idle(5000, "victim lines");
    endtask
  
@@ -468,18 +535,18 @@
    // Run each test in a process of its own, started by its number, so that the simulator compiles the tests apart
    // rather than as one routine of many megabytes
    int current_test = -1;
-@@ -3479,6 +3810,18 @@
+@@ -3737,6 +4030,18 @@
      current_test = -1;
    end
  
 +  initial forever begin
-+    wait (current_test == 22);
++    wait (current_test == 24);
 +    run_eco1_rates();
 +    current_test = -1;
 +  end
 +
 +  initial forever begin
-+    wait (current_test == 23);
++    wait (current_test == 25);
 +    run_eco1_own_free();
 +    current_test = -1;
 +  end
@@ -487,7 +554,7 @@
    // Watchdog
    initial begin
      #80000;
-@@ -3529,6 +3872,9 @@
+@@ -3787,6 +4092,9 @@
      if ($test$plusargs("evict_outstanding")) evict_outstanding = 1;
      if ($test$plusargs("pslverr_from_reset")) pslverr_from_reset = 1;
      if ($test$plusargs("keep_write_back_data")) keep_write_back_data = 1;
@@ -497,12 +564,12 @@
  
      // Run each test of a comma-separated list, each from its own reset
      begin
-@@ -3567,6 +3913,8 @@
-           "victim_lines": test_number = 19;
-           "apb_core_reset": test_number = 20;
+@@ -3827,6 +4135,8 @@
            "write_back_race": test_number = 21;
-+          "eco1_rates": test_number = 22;
-+          "eco1_own_free": test_number = 23;
+           "update_starve": test_number = 22;
+           "stall_bubble": test_number = 23;
++          "eco1_rates": test_number = 24;
++          "eco1_own_free": test_number = 25;
            default: bench_fail($sformatf("unknown test %s", tests[t]));
          endcase
          if (test_number >= 0) begin

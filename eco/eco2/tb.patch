@@ -278,7 +278,7 @@
                   (i == 4) ? 12'h13C : (i == 5) ? 12'h200 : 12'hFFC;
        apb_write(unmapped, 32'hA5A5_A5A5);
        expect_register(unmapped, 32'h0, "unmapped address");
-@@ -3674,6 +3708,411 @@
+@@ -3882,6 +3916,411 @@
      reset_rates();
    endtask
  
@@ -690,18 +690,18 @@
    // Run each test in a process of its own, started by its number, so that the simulator compiles the tests apart
    // rather than as one routine of many megabytes
    int current_test = -1;
-@@ -3822,6 +4261,18 @@
+@@ -4042,6 +4481,18 @@
      current_test = -1;
    end
  
 +  initial forever begin
-+    wait (current_test == 24);
++    wait (current_test == 26);
 +    run_eco2_reads();
 +    current_test = -1;
 +  end
 +
 +  initial forever begin
-+    wait (current_test == 25);
++    wait (current_test == 27);
 +    run_eco2_writer();
 +    current_test = -1;
 +  end
@@ -709,7 +709,7 @@
    // Watchdog
    initial begin
      #80000;
-@@ -3875,6 +4326,8 @@
+@@ -4095,6 +4546,8 @@
      if ($test$plusargs("keep_order_enable")) keep_order_enable = 1;
      if ($test$plusargs("split_pairs")) split_pairs = 1;
      if ($test$plusargs("rate_reads")) rate_reads = 1;
@@ -718,12 +718,12 @@
  
      // Run each test of a comma-separated list, each from its own reset
      begin
-@@ -3915,6 +4368,8 @@
-           "write_back_race": test_number = 21;
-           "eco1_rates": test_number = 22;
-           "eco1_own_free": test_number = 23;
-+          "eco2_reads": test_number = 24;
-+          "eco2_writer": test_number = 25;
+@@ -4137,6 +4590,8 @@
+           "stall_bubble": test_number = 23;
+           "eco1_rates": test_number = 24;
+           "eco1_own_free": test_number = 25;
++          "eco2_reads": test_number = 26;
++          "eco2_writer": test_number = 27;
            default: bench_fail($sformatf("unknown test %s", tests[t]));
          endcase
          if (test_number >= 0) begin
