@@ -2408,8 +2408,6 @@ module hatysa_tb;
   // cycles after that. A write back taken from cluster 0 at or after that cycle is ordered, and looked up, later.
   localparam int STARVE_BOUND = 15;
   localparam int STARVE_REQUESTS = 1024;
-  localparam int STARVE_PERIOD = 64;
-  localparam int STARVE_TIMED = 5 * STARVE_PERIOD - 1;
 
   bit starve_watch = 0;
   line_t starve_line;
@@ -2469,24 +2467,27 @@ module hatysa_tb;
     end
   end
 
-  task automatic run_update_starve();
+  // One eviction in a stream of cluster 0's write backs. With spaced set, two of every three write backs fall in bank 0
+  // and one in bank 1, so that no read waits three cycles in a row; otherwise all fall in bank 0. The line comes
+  // every period requests, and the eviction is timed so that its fifth write back is the first taken at the bound.
+  task automatic starve_case(input line_t line, input int period, input bit spaced, output int hold_request_cycles);
     logic [RESPONSE_WIDTH-1:0] response;
-    line_t stream_base = 41'h0_0500_0000;
+    logic [31:0] value;
+    line_t stream_base = 41'h0_0500_0000 + (spaced ? 41'h1_0000 : 41'h0);
+    int line_place = spaced ? period - 3 : period - 1;
+    int timed = 4 * period + line_place;
     longint unsigned accepted;
     longint unsigned first_late = 0;
-    int errors_before;
-    $display("update starve: cluster 2 evicts a line while cluster 0's write backs look up bank 0 in every cycle");
-    start_up();
-    errors_before = bench_errors + model.errors;
 
     // Cluster 2 reads the line, which stop 2 allocates in bank 0
-    starve_line = make_line(32'h0088_0100, 9'h0A4);
+    starve_line = line;
     send(2, starve_line, REQ_READ_SHARED);
     wait_response(2, starve_line, 2000, response);
     if (!partial_in(response, 2).allocated) bench_fail($sformatf("update starve: stop 2 did not allocate %h", starve_line));
     wait_idle(3000, "update starve set-up");
+    apb_write(stop_register(2, OFFSET_HOLD_REQUEST), 32'h0);
 
-    // Stream write backs of bank 0 lines held by no cluster, with one of the line every 64 requests
+    // Stream write backs of lines held by no cluster
     starve_bound_cycle = '1;
     starve_accepted = 0;
     starve_taken_at.delete();
@@ -2499,11 +2500,12 @@ module hatysa_tb;
     starve_late_snoops = 0;
     starve_watch = 1;
     for (int i = 0; i < STARVE_REQUESTS; i++) begin
-      send(0, (i % STARVE_PERIOD == STARVE_PERIOD - 1) ? starve_line : salted(stream_base + line_t'(2 * i)), REQ_WRITE_BACK);
+      line_t other = salted(stream_base + line_t'(2 * i) + ((spaced && i % 3 == 2) ? 41'h1 : 41'h0));
+      send(0, (i % period == line_place) ? starve_line : other, REQ_WRITE_BACK);
     end
 
-    // Time the eviction so that the fifth write back of the line is the first taken at the bound
-    while (starve_accepted < STARVE_TIMED - STARVE_BOUND - 2) @(posedge clk);
+    // Evict the line
+    while (starve_accepted < timed - STARVE_BOUND - 2) @(posedge clk);
     #0.1;
     update_cycle_of[2].delete(starve_line);
     send_update(2, starve_line, UPDATE_EVICT);
@@ -2516,13 +2518,31 @@ module hatysa_tb;
     foreach (starve_taken[i]) if (starve_taken[i] >= starve_bound_cycle && first_late == 0) first_late = starve_taken[i];
     $display("  first write back of %h after the bound taken %0d cycles after the eviction was accepted", starve_line, first_late - accepted);
 
+    // Check what stop 2 showed before and after the bound
     $display("  write backs of %h: %0d before the bound (%0d snooped at stop 2), %0d after it (%0d snooped); snoops at cluster 2: %0d before, %0d after",
              starve_line, starve_early_words, starve_early_snooped, starve_late_words, starve_late_snooped, starve_early_snoops, starve_late_snoops);
     if (starve_early_snooped == 0) bench_fail("update starve: no write back before the eviction was snooped at stop 2, so the case never held the line");
-    if (starve_late_words < (STARVE_REQUESTS - STARVE_TIMED) / STARVE_PERIOD) begin
+    if (starve_late_words < (STARVE_REQUESTS - timed) / period) begin
       bench_fail($sformatf("update starve: only %0d write backs of the line were taken after the bound", starve_late_words));
     end
-    if (bench_errors + model.errors != errors_before) $error("update starve: the eviction of %h did not take effect within %0d cycles of its acceptance", starve_line, STARVE_BOUND);
+    apb_read(stop_register(2, OFFSET_HOLD_REQUEST), value);
+    hold_request_cycles = int'(value);
+    $display("  stop 2 HOLD_REQUEST_CYCLES %0d", value);
+  endtask
+
+  task automatic run_update_starve();
+    int hold_request_cycles;
+    int errors_before;
+    $display("update starve: cluster 2 evicts a line while cluster 0's write backs look up bank 0 in every cycle");
+    start_up();
+    errors_before = bench_errors + model.errors;
+    starve_case(make_line(32'h0088_0100, 9'h0A4), 64, 0, hold_request_cycles);
+
+    // A read that waits fewer than three cycles in a row raises no hold request
+    $display("update starve: cluster 2 evicts a line while two of every three write backs look up bank 0");
+    starve_case(make_line(32'h0088_0200, 9'h0A6), 63, 1, hold_request_cycles);
+    if (hold_request_cycles != 0) bench_fail($sformatf("update starve: stop 2 requested a hold for %0d cycles although no read waited three cycles in a row", hold_request_cycles));
+    if (bench_errors + model.errors != errors_before) $error("update starve: the eviction did not take effect within %0d cycles of its acceptance, or held the ring too early", STARVE_BOUND);
   endtask
 
   // Case: memory-side stalls in cluster 0's stream, each of which must cost the output no more cycles than it lasts
