@@ -157,7 +157,7 @@
      for (int s = 0; s < STOP_COUNT; s++) begin
        apb_write(stop_register(s, OFFSET_STOP_CTRL), 32'hFFFF_FFFE);
        expect_register(stop_register(s, OFFSET_STOP_CTRL), 32'h0, $sformatf("STOP_CTRL %0d reserved bits", s));
-@@ -2556,49 +2583,9 @@
+@@ -2576,49 +2603,9 @@
      wait_cycles(20);
    endtask
  
@@ -207,7 +207,7 @@
    // Stall the memory side until the output stage and the buffer are full, then count the words that leave
    task automatic bubble_fill(input int stall_length);
      logic [31:0] status;
-@@ -2638,11 +2625,13 @@
+@@ -2658,11 +2645,13 @@
  
    task automatic run_stall_bubble();
      int errors_before;
@@ -224,7 +224,7 @@
      if (bench_errors + model.errors != errors_before) $error("stall bubble: a memory-side stall cost the output more cycles than it lasted");
    endtask
  
-@@ -3589,6 +3578,310 @@
+@@ -3609,6 +3598,310 @@
      wait_idle(5000, "victim lines");
    endtask
  
@@ -535,7 +535,7 @@
    // Run each test in a process of its own, started by its number, so that the simulator compiles the tests apart
    // rather than as one routine of many megabytes
    int current_test = -1;
-@@ -3737,6 +4030,18 @@
+@@ -3757,6 +4050,18 @@
      current_test = -1;
    end
  
@@ -554,7 +554,7 @@
    // Watchdog
    initial begin
      #80000;
-@@ -3787,6 +4092,9 @@
+@@ -3807,6 +4112,9 @@
      if ($test$plusargs("evict_outstanding")) evict_outstanding = 1;
      if ($test$plusargs("pslverr_from_reset")) pslverr_from_reset = 1;
      if ($test$plusargs("keep_write_back_data")) keep_write_back_data = 1;
@@ -564,7 +564,7 @@
  
      // Run each test of a comma-separated list, each from its own reset
      begin
-@@ -3827,6 +4135,8 @@
+@@ -3847,6 +4155,8 @@
            "write_back_race": test_number = 21;
            "update_starve": test_number = 22;
            "stall_bubble": test_number = 23;

@@ -278,7 +278,7 @@
                   (i == 4) ? 12'h13C : (i == 5) ? 12'h200 : 12'hFFC;
        apb_write(unmapped, 32'hA5A5_A5A5);
        expect_register(unmapped, 32'h0, "unmapped address");
-@@ -3882,6 +3916,411 @@
+@@ -3902,6 +3936,411 @@
      reset_rates();
    endtask
  
@@ -690,7 +690,7 @@
    // Run each test in a process of its own, started by its number, so that the simulator compiles the tests apart
    // rather than as one routine of many megabytes
    int current_test = -1;
-@@ -4042,6 +4481,18 @@
+@@ -4062,6 +4501,18 @@
      current_test = -1;
    end
  
@@ -709,7 +709,7 @@
    // Watchdog
    initial begin
      #80000;
-@@ -4095,6 +4546,8 @@
+@@ -4115,6 +4566,8 @@
      if ($test$plusargs("keep_order_enable")) keep_order_enable = 1;
      if ($test$plusargs("split_pairs")) split_pairs = 1;
      if ($test$plusargs("rate_reads")) rate_reads = 1;
@@ -718,7 +718,7 @@
  
      // Run each test of a comma-separated list, each from its own reset
      begin
-@@ -4137,6 +4590,8 @@
+@@ -4157,6 +4610,8 @@
            "stall_bubble": test_number = 23;
            "eco1_rates": test_number = 24;
            "eco1_own_free": test_number = 25;
