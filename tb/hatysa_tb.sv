@@ -3609,6 +3609,123 @@ module hatysa_tb;
     wait_idle(5000, "victim lines");
   endtask
 
+  // Case: stops 1 to 3 each cover a unique victim that the next stop's cluster reads in the slot right behind its allocation
+  task automatic run_victim_behind();
+    localparam int DELAYS = 3;
+    line_t lines [STOP_COUNT][DELAYS][WAY_COUNT];
+    logic [RESPONSE_WIDTH-1:0] response;
+    $display("victim behind: the next stop's cluster reads a unique victim in the slots behind its allocation");
+    start_up();
+    for (int owner = 1; owner < STOP_COUNT; owner++) begin
+      for (int d = 0; d < DELAYS; d++) begin
+        for (int t = 0; t < WAY_COUNT; t++) begin
+          lines[owner][d][t] = make_line(32'h0069_1000 + 32'(owner * 256 + d * 16 + t), 9'h0C0 + 9'(8 * owner + 2 * d));
+          send(owner, lines[owner][d][t], REQ_READ_UNIQUE);
+        end
+      end
+    end
+    wait_idle(5000, "victim behind set-up");
+
+    // Send the read one to three cycles after the allocation, which orders it one slot ahead, one behind and two behind
+    for (int owner = 1; owner < STOP_COUNT; owner++) begin
+      int reader = owner - 1;
+      int beside = 0;
+      for (int d = 0; d < DELAYS; d++) begin
+        line_t victim = lines[owner][d][d];
+        line_t line = make_line(32'h0069_2000 + 32'(owner * 16 + d), 9'h0C0 + 9'(8 * owner + 2 * d));
+        int seen_before = back_inval_seen[owner];
+        longint unsigned start = cycle + 4;
+        longint gap;
+        bit seen;
+        response_of[owner].delete(line);
+        response_of[reader].delete(victim);
+        at_cycle(start);
+        send(owner, line, REQ_READ_UNIQUE);
+        at_cycle(start + longint'(d) + 1);
+        send(reader, victim, REQ_READ_SHARED);
+        wait_response(owner, line, 2000, response);
+        wait_response(reader, victim, 2000, response);
+        wait_back_invals(owner, seen_before, 1, seen);
+        if (!seen || last_back_inval[owner] != victim) bench_fail($sformatf("stop %0d delay %0d: back-invalidate of %h, expected the line under the pointer %h", owner, d + 1, last_back_inval[owner], victim));
+        gap = longint'(word_cycle_of[reader][victim]) - longint'(word_cycle_of[owner][line]);
+        if (gap == 1) beside++;
+        $display("  stop %0d delay %0d: cluster %0d's read of %h %0d cycles after the allocation at the memory side, stop %0d partial %b",
+                 owner, d + 1, reader, victim, gap, owner, partial_in(response, owner));
+        if (!partial_in(response, owner).snooped || !partial_in(response, owner).unique_hit) begin
+          bench_fail($sformatf("stop %0d: read of unique victim %h, ordered %0d cycles after its allocation, gave stop %0d partial %b, expected a unique hit",
+                               owner, victim, gap, owner, partial_in(response, owner)));
+        end
+        wait_idle(3000, $sformatf("victim behind stop %0d delay %0d", owner, d + 1));
+      end
+      if (beside == 0) bench_fail($sformatf("no read of a stop %0d victim was ordered in the slot right behind its allocation", owner));
+    end
+  endtask
+
+  // Case: a read of an unconfirmed unique victim waits in the lookup pipeline while the ring holds, the hold swept
+  // across it. An older victim keeps entry 0, so that every victim of the sweep takes entry 1.
+  task automatic run_victim_hold();
+    localparam int TRIES = 6;
+    localparam int FIRST_OFFSET = 3;
+    line_t lines [TRIES+1][WAY_COUNT];
+    pending_update_t oldest;
+    logic [RESPONSE_WIDTH-1:0] response;
+    $display("victim hold: cluster 2 reads stop 0's unique victims while stop 3's update queue holds the ring");
+    start_up();
+    for (int k = 0; k <= TRIES; k++) begin
+      for (int t = 0; t < WAY_COUNT; t++) begin
+        lines[k][t] = make_line(32'h0068_1000 + 32'(k * 16 + t), 9'h080 + 9'(2 * k));
+        send(0, lines[k][t], REQ_READ_UNIQUE);
+      end
+    end
+    wait_idle(5000, "victim hold set-up");
+    confirm_delay_min[0] = 1000000;
+    confirm_delay_max[0] = 1000000;
+
+    // Back-invalidate one line of each set and keep its confirmation back until its read is done
+    for (int k = 0; k <= TRIES; k++) begin
+      pending_update_t confirmation;
+      line_t victim = lines[k][k % WAY_COUNT];
+      int seen_before = back_inval_seen[0];
+      int entry = (k == 0) ? 0 : 1;
+      longint unsigned start;
+      bit seen;
+      send(0, make_line(32'h0068_2000 + 32'(k), 9'h080 + 9'(2 * k)), REQ_READ_UNIQUE);
+      wait_back_invals(0, seen_before, 1, seen);
+      if (!seen || last_back_inval[0] != victim) bench_fail($sformatf("set %0d: back-invalidate of %h, expected the line under the pointer %h", k, last_back_inval[0], victim));
+      if (!take_confirmation(0, last_back_inval[0], confirmation)) begin
+        bench_fail($sformatf("set %0d: no confirmation waits for the back-invalidate of %h", k, last_back_inval[0]));
+        break;
+      end
+      if (confirmation.update.victim_index != 4'(entry)) bench_fail($sformatf("set %0d: victim %h took entry %0d, expected %0d", k, victim, confirmation.update.victim_index, entry));
+      wait_idle(3000, $sformatf("victim hold victim %0d", k));
+      if (k == 0) begin
+        oldest = confirmation;
+        continue;
+      end
+
+      // Read the victim and hold the ring a swept number of cycles later
+      start = cycle + 4;
+      at_cycle(start);
+      response_of[2].delete(victim);
+      send(2, victim, REQ_READ_SHARED);
+      at_cycle(start + longint'(FIRST_OFFSET + k - 1));
+      hold_burst(3, 6, k);
+      wait_idle(3000, $sformatf("victim hold try %0d", k));
+      response = response_of[2].exists(victim) ? response_of[2][victim] : '0;
+      $display("  try %0d: burst %0d cycles after the read was sent, stop 0 partial %b", k, FIRST_OFFSET + k - 1, partial_in(response, 0));
+      if (!partial_in(response, 0).snooped || !partial_in(response, 0).unique_hit) begin
+        bench_fail($sformatf("try %0d: read of unconfirmed unique victim %h in entry 1 with a hold %0d cycles after it gave stop 0 partial %b, expected a unique hit",
+                             k, victim, FIRST_OFFSET + k - 1, partial_in(response, 0)));
+      end
+      send_confirmations(0, '{confirmation});
+      wait_idle(3000, $sformatf("victim hold confirmation %0d", k));
+    end
+    send_confirmations(0, '{oldest});
+    confirm_delay_min[0] = 2;
+    confirm_delay_max[0] = 8;
+    wait_idle(5000, "victim hold");
+  endtask
+
   // Run each test in a process of its own, started by its number, so that the simulator compiles the tests apart
   // rather than as one routine of many megabytes
   int current_test = -1;
@@ -3757,6 +3874,18 @@ module hatysa_tb;
     current_test = -1;
   end
 
+  initial forever begin
+    wait (current_test == 24);
+    run_victim_behind();
+    current_test = -1;
+  end
+
+  initial forever begin
+    wait (current_test == 25);
+    run_victim_hold();
+    current_test = -1;
+  end
+
   // Watchdog
   initial begin
     #80000;
@@ -3847,6 +3976,8 @@ module hatysa_tb;
           "write_back_race": test_number = 21;
           "update_starve": test_number = 22;
           "stall_bubble": test_number = 23;
+          "victim_behind": test_number = 24;
+          "victim_hold": test_number = 25;
           default: bench_fail($sformatf("unknown test %s", tests[t]));
         endcase
         if (test_number >= 0) begin
