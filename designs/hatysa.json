@@ -86,7 +86,7 @@
       "+test=share",
       "+test=core_reset,update_starve",
       "+test=apb_reset,alloc_window,confirm_leak,fill_overtake,hold_capture,evict_race,victim_entries,evict_pending,victim_unique,victim_lines,apb_core_reset,write_back_race",
-      "+test=victim",
+      "+test=victim,victim_behind,victim_hold",
       "+test=hold",
       "+test=registers",
       "+test=random +seed=1",
