@@ -11,7 +11,7 @@
 +      "+test=stall,bank_budget,stall_bubble",
 +      "+test=share,core_reset,update_starve",
        "+test=apb_reset,alloc_window,confirm_leak,fill_overtake,hold_capture,evict_race,victim_entries,evict_pending,victim_unique,victim_lines,apb_core_reset,write_back_race",
-       "+test=victim",
+       "+test=victim,victim_behind,victim_hold",
        "+test=hold",
        "+test=registers",
        "+test=random +seed=1",
@@ -36,7 +36,7 @@
 +      "+test=stall,bank_budget,stall_bubble",
 +      "+test=share,core_reset,update_starve",
        "+test=apb_reset,alloc_window,confirm_leak,fill_overtake,hold_capture,evict_race,victim_entries,evict_pending,victim_unique,victim_lines,write_back_race",
-       "+test=victim",
+       "+test=victim,victim_behind,victim_hold",
        "+test=hold",
        "+test=registers",
        "+test=random +seed=1",
@@ -224,8 +224,8 @@
      if (bench_errors + model.errors != errors_before) $error("stall bubble: a memory-side stall cost the output more cycles than it lasted");
    endtask
  
-@@ -3609,6 +3598,310 @@
-     wait_idle(5000, "victim lines");
+@@ -3726,6 +3715,310 @@
+     wait_idle(5000, "victim hold");
    endtask
  
 +  // Ordering rates under the ECO 1 rule. With k loaded clusters, k1 of them among clusters 1 to 3 and k0 = 1 when
@@ -535,18 +535,18 @@
    // Run each test in a process of its own, started by its number, so that the simulator compiles the tests apart
    // rather than as one routine of many megabytes
    int current_test = -1;
-@@ -3757,6 +4050,18 @@
+@@ -3886,6 +4179,18 @@
      current_test = -1;
    end
  
 +  initial forever begin
-+    wait (current_test == 24);
++    wait (current_test == 26);
 +    run_eco1_rates();
 +    current_test = -1;
 +  end
 +
 +  initial forever begin
-+    wait (current_test == 25);
++    wait (current_test == 27);
 +    run_eco1_own_free();
 +    current_test = -1;
 +  end
@@ -554,7 +554,7 @@
    // Watchdog
    initial begin
      #80000;
-@@ -3807,6 +4112,9 @@
+@@ -3936,6 +4241,9 @@
      if ($test$plusargs("evict_outstanding")) evict_outstanding = 1;
      if ($test$plusargs("pslverr_from_reset")) pslverr_from_reset = 1;
      if ($test$plusargs("keep_write_back_data")) keep_write_back_data = 1;
@@ -564,12 +564,12 @@
  
      // Run each test of a comma-separated list, each from its own reset
      begin
-@@ -3847,6 +4155,8 @@
-           "write_back_race": test_number = 21;
-           "update_starve": test_number = 22;
+@@ -3978,6 +4286,8 @@
            "stall_bubble": test_number = 23;
-+          "eco1_rates": test_number = 24;
-+          "eco1_own_free": test_number = 25;
+           "victim_behind": test_number = 24;
+           "victim_hold": test_number = 25;
++          "eco1_rates": test_number = 26;
++          "eco1_own_free": test_number = 27;
            default: bench_fail($sformatf("unknown test %s", tests[t]));
          endcase
          if (test_number >= 0) begin

@@ -278,7 +278,7 @@
                   (i == 4) ? 12'h13C : (i == 5) ? 12'h200 : 12'hFFC;
        apb_write(unmapped, 32'hA5A5_A5A5);
        expect_register(unmapped, 32'h0, "unmapped address");
-@@ -3902,6 +3936,411 @@
+@@ -4019,6 +4053,411 @@
      reset_rates();
    endtask
  
@@ -690,18 +690,18 @@
    // Run each test in a process of its own, started by its number, so that the simulator compiles the tests apart
    // rather than as one routine of many megabytes
    int current_test = -1;
-@@ -4062,6 +4501,18 @@
+@@ -4191,6 +4630,18 @@
      current_test = -1;
    end
  
 +  initial forever begin
-+    wait (current_test == 26);
++    wait (current_test == 28);
 +    run_eco2_reads();
 +    current_test = -1;
 +  end
 +
 +  initial forever begin
-+    wait (current_test == 27);
++    wait (current_test == 29);
 +    run_eco2_writer();
 +    current_test = -1;
 +  end
@@ -709,7 +709,7 @@
    // Watchdog
    initial begin
      #80000;
-@@ -4115,6 +4566,8 @@
+@@ -4244,6 +4695,8 @@
      if ($test$plusargs("keep_order_enable")) keep_order_enable = 1;
      if ($test$plusargs("split_pairs")) split_pairs = 1;
      if ($test$plusargs("rate_reads")) rate_reads = 1;
@@ -718,12 +718,12 @@
  
      // Run each test of a comma-separated list, each from its own reset
      begin
-@@ -4157,6 +4610,8 @@
-           "stall_bubble": test_number = 23;
-           "eco1_rates": test_number = 24;
-           "eco1_own_free": test_number = 25;
-+          "eco2_reads": test_number = 26;
-+          "eco2_writer": test_number = 27;
+@@ -4288,6 +4741,8 @@
+           "victim_hold": test_number = 25;
+           "eco1_rates": test_number = 26;
+           "eco1_own_free": test_number = 27;
++          "eco2_reads": test_number = 28;
++          "eco2_writer": test_number = 29;
            default: bench_fail($sformatf("unknown test %s", tests[t]));
          endcase
          if (test_number >= 0) begin
