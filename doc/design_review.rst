@@ -317,7 +317,7 @@ Review of speed grade D
 
 A review of the plan for revision D, the 1.25 GHz grade (specification, Speed
 grade D), raised two cases before its layout. Both are fixed in D's
-constraints and layout. Revision A is not changed; its released layout was
+constraints and layout. Revision A is not changed for them; its layout was
 timed again under the first fix as an analysis.
 
 .. list-table::
@@ -343,13 +343,13 @@ timed again under the first fix as an analysis.
      - D derates both SRAM types by the kit's own ratios, on delay and on
        the timing checks: 1.56 at SS and 0.69 at FF, each in the direction
        that is pessimistic for its check (specification, Speed grade D, SRAM
-       derates). SRAM paths stay estimates. A's released layout, timed flat
-       under the same derates with no change to A, misses setup at SS by
-       20.8 ps on the filter SRAMs' read data into the lookup's hit decision
-       (16 endpoints, -157.8 ps in all); hold at FF keeps +10.3 ps. The
-       README lists it among A's weaknesses.
-     - D's sign-off runs DS1 and DT1 and D's flat timing, which read the
-       derates in every session; run DA (``make flat-timing-a-scaled``) for A
+       derates). SRAM paths stay estimates. A's layout, timed flat under the
+       same derates with no change to A, misses setup at SS by 4.0 ps on
+       ``mem_req_ready`` into the buffer SRAMs (5 endpoints, -12.2 ps in
+       all); hold at FF keeps +8.9 ps. The README lists it among A's
+       weaknesses.
+     - D's sign-off runs DS3 and DT3 and D's flat timing, which read the
+       derates in every session; run DA2 (``make flat-timing-a-scaled``) for A
    * - D2
      - The request queue's pop sits in every stop's one-cycle slot decision
        behind the top's single ``ring_hold`` register. Flat timing of A was

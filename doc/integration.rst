@@ -10,7 +10,7 @@ block and what you receive with it. The ports and their protocols are specified
 in the Hatysa-RS interface, and the design in the Hatysa-RS specification.
 
 The figures in these notes come from the sign-off runs of the base design
-(revision A, runs S9 and T15) unless a revision is named.
+(revision A, runs S11 and T16) unless a revision is named.
 
 
 Clocks
@@ -201,10 +201,10 @@ Power
 The block's static IR-drop share is 2% of the supply at the top level and 1%
 inside each ring stop, against the 3% allowed in all. The figures assume feed
 points along the block's M9 straps, every 10.8 um a rail, which are its supply
-pins. The block draws 254.6 mW on the sign-off workload at 888 ps, of which
-234.4 mW is in the four stops (58.6 mW each, with their SRAMs) and the rest in
+pins. The block draws 255.4 mW on the sign-off workload at 888 ps, of which
+234.6 mW is in the four stops (58.6 mW each, with their SRAMs) and the rest in
 the top's logic and its two buffer SRAMs. It drops 1.54% at the top level and
-0.30% inside a stop, 1.85% together.
+0.22% inside a stop, 1.76% together.
 
 
 Scan
@@ -411,13 +411,13 @@ What differs for integration:
      - 2.5 ns
      -
    * - power on the sign-off workload
-     - 254.6 mW (58.6 mW a stop)
-     - 271.6 mW (62.5 mW a stop)
-     - at TT, on the same workload at each grade's clock (runs T15, DT1)
+     - 255.4 mW (58.6 mW a stop)
+     - 271.0 mW (62.3 mW a stop)
+     - at TT, on the same workload at each grade's clock (runs T16, DT3)
    * - static IR drop, top and stop
-     - 1.54%, 0.30%
-     - 1.61%, 0.27%
-     - against 2% and 1% (runs T15, S9, DT1, DS1)
+     - 1.54%, 0.22%
+     - 1.61%, 0.32%
+     - against 2% and 1% (runs T16, S11, DT3, DS3)
    * - SRAM timing
      - typical view with a 10% derate on delay
      - typical view scaled by the kit's corner ratios on delay and checks

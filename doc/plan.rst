@@ -1016,8 +1016,7 @@ Outline
 ~~~~~~~
 
 The outline is derived from measured areas and is fixed at RTL freeze. The
-base design (revision A) is frozen at commit d2e5e05, whose ``make signoff``
-passed at both levels, and the ECOs are made on the databases that its files
+ECOs are made on the routed databases of revision A that the project's files
 rebuild.
 
 .. list-table::
@@ -1453,9 +1452,9 @@ output for hold, while its late delay and checks keep A's typical view plus
 10%, since the FF ratio would ease them. SRAM paths remain estimates, since
 the views are scaled and not characterized.
 
-The same derates applied to A's released layout as an analysis, with no change
-to A, leave A's setup at SS at -20.8 ps on the filter SRAM read data into the
-lookup's hit decision (README, Weaknesses).
+The same derates applied to A's layout as an analysis, with no change to A,
+leave A's setup at SS at -4.0 ps on ``mem_req_ready`` into the buffer SRAMs
+(run DA2; README, Weaknesses).
 
 What D keeps from A
 ~~~~~~~~~~~~~~~~~~~
@@ -1468,7 +1467,7 @@ What D keeps from A
      - Why
    * - RTL, function, five-cycle response lag, one ordered request per cycle
        for the cluster 0 stream
-     - D is a speed grade of A: the locked bench of release 1.0 runs on it
+     - D is a speed grade of A: A's testbench runs on it
        unchanged
    * - top outline and notch, partition outline, pin sides and pin order of
        both levels, pins copied from A's floorplans
@@ -1506,10 +1505,11 @@ hierarchy.
    * - ``mem_req_ready`` into the order buffer (read pointer, SRAM enable)
      - +20.5
      - +13.6; flat +4.0
-     - the port keeps A's share of the period (396 ps). At FF its hold into
-       the SRAM enable has a window of 238 ps between setup at SS and hold,
-       of which the logic spreads over 224 ps, so hold is repaired to a 2 ps
-       floor rather than the 10 ps margin
+     - the port keeps A's share of the period (396 ps). It also selects the
+       SRAMs' address and write select, which have buffers of their own at
+       the SRAM pins. The window between setup at SS and hold at FF leaves
+       no room for the 10 ps hold margin there, so hold is repaired to a
+       5 ps floor (runs D6 and D7 in ``runs/17_defects.rst``)
    * - cluster snoop ready into the stops
      - +24.8
      - +28.1; flat +26.4
@@ -1539,12 +1539,14 @@ hierarchy.
      - +123.6
      - one cycle of logic, unchanged; no fix needed
 
-The top keeps A's floorplan inside the kept outline. Two changes in the top's
+The top keeps A's floorplan inside the kept outline. Four changes in the top's
 layout settings (``flow/hatysa/settings_1250.tcl``) came from D's reports: the
-hold register's placement, and a strip 2.16 um wide along each partition's
-ring side that is kept free of logic, without which the gcells just outside
-stop 0's and stop 1's ring pins overflowed at global route. The clock tree is
-A's, with no useful skew. The RTL is A's: no path needed an RTL patch.
+hold register's placement, a strip 2.16 um wide along each partition's ring
+side that is kept free of logic, without which the gcells just outside stop
+0's and stop 1's ring pins overflowed at global route, the buffers at the
+buffer SRAMs' address and write select pins, and the 5 ps hold floor. The
+clock tree is A's, with no useful skew. The RTL is A's: no path needed an RTL
+patch.
 
 
 Protocol models
