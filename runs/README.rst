@@ -389,3 +389,113 @@ the paths or reports behind it, is in the file named in the first column.
      - 0
      - as S9, T15, E4, DS1, DT1, B2
      - as S9, T15, E4, DS1, DT1, B2
+   * - ``17_defects.rst`` (S11)
+     - ring_stop
+     - sign-off of the mended RTL's layout: SIGNOFF PASS
+     - +24.9
+     - 0
+     - +10.1 at FF
+     - none at global route
+     - 0
+     - 3,024
+     - 20,119
+   * - ``17_defects.rst`` (T16)
+     - hatysa
+     - sign-off of the mended RTL's top: SIGNOFF PASS
+     - +19.7
+     - 0
+     - +5.9 at FF
+     - none at global route
+     - 0
+     - 2,400
+     - 13,513
+   * - ``17_defects.rst`` (E5)
+     - ring_stop_eco1
+     - sign-off of ECO 1 on S11's layout: SIGNOFF PASS
+     - +24.9
+     - 0
+     - +10.1 at FF
+     -
+     - 0
+     - 3,024
+     - 20,122
+   * - ``17_defects.rst`` (B3)
+     - hatysa_eco1
+     - sign-off of T16's top with E5's stop: SIGNOFF PASS
+     - +19.7
+     - 0
+     - +5.9 at FF
+     -
+     - 0
+     - 2,400
+     - 13,513
+   * - ``17_defects.rst`` (C3)
+     - hatysa_eco2
+     - sign-off of ECO 2 on B3's top: SIGNOFF FAIL, frozen check's exception list of the old layout
+     - +21.5
+     - 0
+     - +5.6 at FF
+     -
+     - 0
+     - 2,452
+     - 14,010
+   * - ``17_defects.rst`` (C4)
+     - hatysa_eco2
+     - C3 with the exception list from the ECO's change report: SIGNOFF PASS
+     - +21.5
+     - 0
+     - +5.6 at FF
+     -
+     - 0
+     - 2,452
+     - 14,010
+   * - ``17_defects.rst`` (D6)
+     - hatysa_1250
+     - routed, buffer SRAMs' address and write select buffered at their pins
+     - +13.2 (+14.0 at global route)
+     - 0
+     - +2.4 at FF
+     - none
+     - 0
+     - 2,443 at global route
+     - 13,327
+   * - ``17_defects.rst`` (D7)
+     - hatysa_1250
+     - D6 with hold repaired again to a 5 ps floor
+     - +16.6 (+12.9 at global route)
+     - 0
+     - +5.1 at FF
+     - none
+     - 0
+     - 2,399
+     - 13,521
+   * - ``17_defects.rst`` (DS3)
+     - ring_stop_1250
+     - sign-off of the mended RTL's stop at 800 ps: SIGNOFF PASS
+     - +24.0
+     - 0
+     - +8.4 at FF
+     - none at global route
+     - 0
+     - 3,036
+     - 20,239
+   * - ``17_defects.rst`` (DT3)
+     - hatysa_1250
+     - sign-off of D7's top: SIGNOFF PASS
+     - +16.1
+     - 0
+     - +4.8 at FF
+     -
+     - 0
+     - 2,399
+     - 13,521
+   * - ``17_defects.rst`` (DA2)
+     - hatysa (A)
+     - flat timing of T16's layout under D's SRAM derates, an analysis
+     - -4.0
+     - -12.2
+     - +8.9 at FF
+     -
+     -
+     -
+     -

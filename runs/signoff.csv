@@ -1,9 +1,9 @@
 name,figure,value
-hatysa,bench_cycles,9774
+hatysa,bench_cycles,9796
 hatysa,bench_eviction_ordered_per_kcycle,286
 hatysa,bench_four_cluster_ordered_per_kcycle,528
 hatysa,bench_full_set_ordered_per_kcycle,1000
-hatysa,bench_mixed_end_ns,8002.2
+hatysa,bench_mixed_end_ns,8016.4
 hatysa,bench_mixed_start_ns,2769.2
 hatysa,bench_most_in_flight,20
 hatysa,bench_one_bank_ordered_per_kcycle,375
@@ -14,24 +14,24 @@ hatysa,bench_share_cluster2_pct,12.5
 hatysa,bench_share_cluster3_pct,50
 hatysa,bench_snoop_heavy_hold_per_kcycle,688
 hatysa,bench_stall_ordered_per_kcycle,1000
-hatysa,cell_area_um2,2328.63
+hatysa,cell_area_um2,2400.23
 hatysa,core_area_um2,88783.5
 hatysa,die_area_um2,89538.4
 hatysa,excepted_endpoints,3964
 hatysa,exceptions,21
-hatysa,hold_slack_ns,0.00889
+hatysa,hold_slack_ns,0.005907
 hatysa,max_delays_ns,15.888
 hatysa,period_ns,0.888
-hatysa,power_mw,254.57
-hatysa,setup_slack_ns,0.026649
-hatysa,synth_cells,9625
+hatysa,power_mw,255.441
+hatysa,setup_slack_ns,0.019741
+hatysa,synth_cells,9649
 hatysa,timed_endpoints,17717
-hatysa,wire_length_um,227459
-hatysa_1250,bench_cycles,9755
+hatysa,wire_length_um,233941
+hatysa_1250,bench_cycles,9780
 hatysa_1250,bench_eviction_ordered_per_kcycle,286
 hatysa_1250,bench_four_cluster_ordered_per_kcycle,528
 hatysa_1250,bench_full_set_ordered_per_kcycle,1000
-hatysa_1250,bench_mixed_end_ns,7181.2
+hatysa_1250,bench_mixed_end_ns,7199.6
 hatysa_1250,bench_mixed_start_ns,2499.6
 hatysa_1250,bench_most_in_flight,20
 hatysa_1250,bench_one_bank_ordered_per_kcycle,375
@@ -42,19 +42,19 @@ hatysa_1250,bench_share_cluster2_pct,12.5
 hatysa_1250,bench_share_cluster3_pct,50
 hatysa_1250,bench_snoop_heavy_hold_per_kcycle,689
 hatysa_1250,bench_stall_ordered_per_kcycle,1000
-hatysa_1250,cell_area_um2,2403.16
+hatysa_1250,cell_area_um2,2399.33
 hatysa_1250,core_area_um2,88783.5
 hatysa_1250,die_area_um2,89538.4
 hatysa_1250,excepted_endpoints,3964
 hatysa_1250,exceptions,21
-hatysa_1250,hold_slack_ns,0.005867
+hatysa_1250,hold_slack_ns,0.004806
 hatysa_1250,max_delays_ns,15.8
 hatysa_1250,period_ns,0.8
-hatysa_1250,power_mw,271.619
-hatysa_1250,setup_slack_ns,0.007574
-hatysa_1250,synth_cells,9672
+hatysa_1250,power_mw,271.014
+hatysa_1250,setup_slack_ns,0.016069
+hatysa_1250,synth_cells,9673
 hatysa_1250,timed_endpoints,17717
-hatysa_1250,wire_length_um,231800
+hatysa_1250,wire_length_um,230562
 hatysa_eco1,bench_cycles,12921
 hatysa_eco1,bench_eco1_after_reset_ordered_per_kcycle,500
 hatysa_eco1,bench_eco1_after_reset_share_cluster0_pct,25
@@ -92,7 +92,7 @@ hatysa_eco1,bench_eco1_staggered_share_cluster3_pct,25
 hatysa_eco1,bench_eviction_ordered_per_kcycle,257
 hatysa_eco1,bench_four_cluster_ordered_per_kcycle,494
 hatysa_eco1,bench_full_set_ordered_per_kcycle,492
-hatysa_eco1,bench_mixed_end_ns,10795.9
+hatysa_eco1,bench_mixed_end_ns,10807.4
 hatysa_eco1,bench_mixed_start_ns,5079.8
 hatysa_eco1,bench_most_in_flight,20
 hatysa_eco1,bench_one_bank_ordered_per_kcycle,307
@@ -103,19 +103,19 @@ hatysa_eco1,bench_share_cluster2_pct,25.2
 hatysa_eco1,bench_share_cluster3_pct,25.2
 hatysa_eco1,bench_snoop_heavy_hold_per_kcycle,644
 hatysa_eco1,bench_stall_ordered_per_kcycle,497
-hatysa_eco1,cell_area_um2,2328.63
+hatysa_eco1,cell_area_um2,2400.23
 hatysa_eco1,core_area_um2,88783.5
 hatysa_eco1,die_area_um2,89538.4
 hatysa_eco1,excepted_endpoints,3964
 hatysa_eco1,exceptions,21
-hatysa_eco1,hold_slack_ns,0.00889
+hatysa_eco1,hold_slack_ns,0.005907
 hatysa_eco1,max_delays_ns,15.888
 hatysa_eco1,period_ns,0.888
-hatysa_eco1,power_mw,253.666
-hatysa_eco1,setup_slack_ns,0.026649
-hatysa_eco1,synth_cells,9625
+hatysa_eco1,power_mw,254.487
+hatysa_eco1,setup_slack_ns,0.019741
+hatysa_eco1,synth_cells,9649
 hatysa_eco1,timed_endpoints,17717
-hatysa_eco1,wire_length_um,227459
+hatysa_eco1,wire_length_um,233941
 hatysa_eco2,bench_cycles,12792
 hatysa_eco2,bench_eco1_after_reset_ordered_per_kcycle,500
 hatysa_eco2,bench_eco1_after_reset_share_cluster0_pct,25
@@ -154,7 +154,7 @@ hatysa_eco2,bench_eco2_writer_wait_cycles,39
 hatysa_eco2,bench_eviction_ordered_per_kcycle,257
 hatysa_eco2,bench_four_cluster_ordered_per_kcycle,494
 hatysa_eco2,bench_full_set_ordered_per_kcycle,492
-hatysa_eco2,bench_mixed_end_ns,10679.5
+hatysa_eco2,bench_mixed_end_ns,10693.7
 hatysa_eco2,bench_mixed_start_ns,5079.8
 hatysa_eco2,bench_most_in_flight,20
 hatysa_eco2,bench_one_bank_ordered_per_kcycle,307
@@ -165,25 +165,25 @@ hatysa_eco2,bench_share_cluster2_pct,25.2
 hatysa_eco2,bench_share_cluster3_pct,25.2
 hatysa_eco2,bench_snoop_heavy_hold_per_kcycle,632
 hatysa_eco2,bench_stall_ordered_per_kcycle,497
-hatysa_eco2,cell_area_um2,2378.23
+hatysa_eco2,cell_area_um2,2452.01
 hatysa_eco2,core_area_um2,88783.5
 hatysa_eco2,die_area_um2,89538.4
-hatysa_eco2,eco_moved_share,0
+hatysa_eco2,eco_moved_share,0.00028551
 hatysa_eco2,excepted_endpoints,4144
 hatysa_eco2,exceptions,21
-hatysa_eco2,hold_slack_ns,0.008296
+hatysa_eco2,hold_slack_ns,0.005594
 hatysa_eco2,max_delays_ns,15.888
 hatysa_eco2,period_ns,0.888
-hatysa_eco2,power_mw,253.803
-hatysa_eco2,setup_slack_ns,0.024068
-hatysa_eco2,synth_cells,9953
+hatysa_eco2,power_mw,254.618
+hatysa_eco2,setup_slack_ns,0.02146
+hatysa_eco2,synth_cells,9915
 hatysa_eco2,timed_endpoints,17897
-hatysa_eco2,wire_length_um,233672
-ring_stop,bench_cycles,9774
+hatysa_eco2,wire_length_um,239572
+ring_stop,bench_cycles,9796
 ring_stop,bench_eviction_ordered_per_kcycle,286
 ring_stop,bench_four_cluster_ordered_per_kcycle,528
 ring_stop,bench_full_set_ordered_per_kcycle,1000
-ring_stop,bench_mixed_end_ns,8002.2
+ring_stop,bench_mixed_end_ns,8016.4
 ring_stop,bench_mixed_start_ns,2769.2
 ring_stop,bench_most_in_flight,20
 ring_stop,bench_one_bank_ordered_per_kcycle,375
@@ -194,24 +194,24 @@ ring_stop,bench_share_cluster2_pct,12.5
 ring_stop,bench_share_cluster3_pct,50
 ring_stop,bench_snoop_heavy_hold_per_kcycle,688
 ring_stop,bench_stall_ordered_per_kcycle,1000
-ring_stop,cell_area_um2,3023.78
+ring_stop,cell_area_um2,3024.1
 ring_stop,core_area_um2,11898.4
 ring_stop,die_area_um2,12135.2
 ring_stop,excepted_endpoints,16
 ring_stop,exceptions,7
-ring_stop,hold_slack_ns,0.010467
-ring_stop,max_delays_ns,1.21637
+ring_stop,hold_slack_ns,0.010124
+ring_stop,max_delays_ns,1.21845
 ring_stop,period_ns,0.888
-ring_stop,power_mw,58.6089
-ring_stop,setup_slack_ns,0.020218
-ring_stop,synth_cells,17941
-ring_stop,timed_endpoints,16230
-ring_stop,wire_length_um,161763
-ring_stop_1250,bench_cycles,9755
+ring_stop,power_mw,58.6413
+ring_stop,setup_slack_ns,0.024901
+ring_stop,synth_cells,17819
+ring_stop,timed_endpoints,16238
+ring_stop,wire_length_um,162442
+ring_stop_1250,bench_cycles,9780
 ring_stop_1250,bench_eviction_ordered_per_kcycle,286
 ring_stop_1250,bench_four_cluster_ordered_per_kcycle,528
 ring_stop_1250,bench_full_set_ordered_per_kcycle,1000
-ring_stop_1250,bench_mixed_end_ns,7181.2
+ring_stop_1250,bench_mixed_end_ns,7199.6
 ring_stop_1250,bench_mixed_start_ns,2499.6
 ring_stop_1250,bench_most_in_flight,20
 ring_stop_1250,bench_one_bank_ordered_per_kcycle,375
@@ -222,19 +222,19 @@ ring_stop_1250,bench_share_cluster2_pct,12.5
 ring_stop_1250,bench_share_cluster3_pct,50
 ring_stop_1250,bench_snoop_heavy_hold_per_kcycle,689
 ring_stop_1250,bench_stall_ordered_per_kcycle,1000
-ring_stop_1250,cell_area_um2,3062.7
+ring_stop_1250,cell_area_um2,3036.42
 ring_stop_1250,core_area_um2,11898.4
 ring_stop_1250,die_area_um2,12135.2
 ring_stop_1250,excepted_endpoints,16
 ring_stop_1250,exceptions,7
-ring_stop_1250,hold_slack_ns,0.010637
-ring_stop_1250,max_delays_ns,2.3259
+ring_stop_1250,hold_slack_ns,0.008405
+ring_stop_1250,max_delays_ns,2.29733
 ring_stop_1250,period_ns,0.8
-ring_stop_1250,power_mw,62.5229
-ring_stop_1250,setup_slack_ns,0.028147
-ring_stop_1250,synth_cells,18574
-ring_stop_1250,timed_endpoints,16230
-ring_stop_1250,wire_length_um,164456
+ring_stop_1250,power_mw,62.3396
+ring_stop_1250,setup_slack_ns,0.023976
+ring_stop_1250,synth_cells,17968
+ring_stop_1250,timed_endpoints,16238
+ring_stop_1250,wire_length_um,162568
 ring_stop_eco1,bench_cycles,12921
 ring_stop_eco1,bench_eco1_after_reset_ordered_per_kcycle,500
 ring_stop_eco1,bench_eco1_after_reset_share_cluster0_pct,25
@@ -272,7 +272,7 @@ ring_stop_eco1,bench_eco1_staggered_share_cluster3_pct,25
 ring_stop_eco1,bench_eviction_ordered_per_kcycle,257
 ring_stop_eco1,bench_four_cluster_ordered_per_kcycle,494
 ring_stop_eco1,bench_full_set_ordered_per_kcycle,492
-ring_stop_eco1,bench_mixed_end_ns,10795.9
+ring_stop_eco1,bench_mixed_end_ns,10807.4
 ring_stop_eco1,bench_mixed_start_ns,5079.8
 ring_stop_eco1,bench_most_in_flight,20
 ring_stop_eco1,bench_one_bank_ordered_per_kcycle,307
@@ -283,18 +283,18 @@ ring_stop_eco1,bench_share_cluster2_pct,25.2
 ring_stop_eco1,bench_share_cluster3_pct,25.2
 ring_stop_eco1,bench_snoop_heavy_hold_per_kcycle,644
 ring_stop_eco1,bench_stall_ordered_per_kcycle,497
-ring_stop_eco1,cell_area_um2,3023.99
+ring_stop_eco1,cell_area_um2,3024.27
 ring_stop_eco1,core_area_um2,11898.4
 ring_stop_eco1,die_area_um2,12135.2
-ring_stop_eco1,eco_changed_share,0.000198738
+ring_stop_eco1,eco_changed_share,0.000149091
 ring_stop_eco1,eco_moved_share,0
 ring_stop_eco1,excepted_endpoints,16
 ring_stop_eco1,exceptions,7
-ring_stop_eco1,hold_slack_ns,0.010467
-ring_stop_eco1,max_delays_ns,1.21637
+ring_stop_eco1,hold_slack_ns,0.010124
+ring_stop_eco1,max_delays_ns,1.21845
 ring_stop_eco1,period_ns,0.888
-ring_stop_eco1,power_mw,58.4316
-ring_stop_eco1,setup_slack_ns,0.020222
-ring_stop_eco1,synth_cells,17965
-ring_stop_eco1,timed_endpoints,16230
-ring_stop_eco1,wire_length_um,161766
+ring_stop_eco1,power_mw,58.4533
+ring_stop_eco1,setup_slack_ns,0.024899
+ring_stop_eco1,synth_cells,17908
+ring_stop_eco1,timed_endpoints,16238
+ring_stop_eco1,wire_length_um,162453
