@@ -87,7 +87,7 @@
       "+test=core_reset,update_starve",
       "+test=apb_reset,alloc_window,confirm_leak,fill_overtake,hold_capture,evict_race,victim_entries,evict_pending,victim_unique,victim_lines,apb_core_reset,write_back_race",
       "+test=victim,victim_behind,victim_hold",
-      "+test=hold",
+      "+test=hold,update_overlay",
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",

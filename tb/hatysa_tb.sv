@@ -3726,6 +3726,75 @@ module hatysa_tb;
     wait_idle(5000, "victim hold");
   endtask
 
+  // Case: an eviction or a downgrade whose compare meets an allocation of the same set in the decision stage. The
+  // allocation takes the way of the updated line, so only the overlay shows the compare that the line is gone.
+  localparam int OVERLAY_OFFSETS = 14;
+
+  function automatic line_t overlay_line(int stop, int key, int way);
+    return make_line(32'h0066_0000 + 32'(stop * 4096 + key * 16 + way), 9'h100 + 9'(2 * key));
+  endfunction
+
+  task automatic overlay_case(input int stop, input int offset, input update_kind_t kind, input int key,
+                              output bit victim_taken);
+    line_t line = overlay_line(stop, key, WAY_COUNT);
+    line_t updated = overlay_line(stop, key, 0);
+    string name = (kind == UPDATE_EVICT) ? "eviction" : "downgrade";
+    logic [RESPONSE_WIDTH-1:0] response;
+    int reader = (stop + 1) % STOP_COUNT;
+    int seen_before = back_inval_seen[stop];
+    longint unsigned start = ((cycle + 8) / 7 + 1) * 7;
+
+    // Request a new line of the full set and update way 0's line a swept number of cycles later
+    at_cycle(start);
+    send(stop, line, REQ_READ_UNIQUE);
+    at_cycle(start + longint'(offset));
+    send_update(stop, updated, kind);
+    wait_response(stop, line, 2000, response);
+    wait_cycles(40);
+    victim_taken = back_inval_seen[stop] != seen_before;
+
+    // Check that the new line is still in the filter
+    response_of[reader].delete(line);
+    send(reader, line, REQ_READ_SHARED);
+    wait_response(reader, line, 2000, response);
+    $display("  stop %0d %s %0d cycles after the request: %s, a read of the new line gives stop %0d partial %b",
+             stop, name, offset, victim_taken ? "back-invalidate" : "no victim", stop, partial_in(response, stop));
+    if (!partial_in(response, stop).snooped) begin
+      bench_fail($sformatf("overlay: stop %0d lost %h, allocated over way 0 of %h, whose %s was sent %0d cycles after the request",
+                           stop, line, updated, name, offset));
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic run_update_overlay();
+    int victims;
+    bit victim_taken;
+    $display("update overlay: an update of a line whose way the stop's own allocation takes in the decision stage");
+    start_up();
+    for (int stop = 0; stop < STOP_COUNT; stop++) begin
+
+      // Fill one set for each try, so that each allocation's victim is way 0
+      for (int key = 0; key < 2 * OVERLAY_OFFSETS; key++) begin
+        for (int t = 0; t < WAY_COUNT; t++) send(stop, overlay_line(stop, key, t), REQ_READ_UNIQUE);
+      end
+      wait_idle(5000, $sformatf("overlay set-up of stop %0d", stop));
+
+      // Sweep each update kind across the allocation
+      for (int k = 0; k < 2; k++) begin
+        update_kind_t kind = (k == 0) ? UPDATE_EVICT : UPDATE_DOWNGRADE;
+        victims = 0;
+        for (int offset = 0; offset < OVERLAY_OFFSETS; offset++) begin
+          overlay_case(stop, offset, kind, k * OVERLAY_OFFSETS + offset, victim_taken);
+          victims += victim_taken;
+        end
+        if (kind == UPDATE_EVICT && (victims == 0 || victims == OVERLAY_OFFSETS)) begin
+          bench_fail($sformatf("overlay: at stop %0d every eviction landed on the same side of the allocation", stop));
+        end
+      end
+      wait_idle(5000, $sformatf("overlay at stop %0d", stop));
+    end
+  endtask
+
   // Run each test in a process of its own, started by its number, so that the simulator compiles the tests apart
   // rather than as one routine of many megabytes
   int current_test = -1;
@@ -3886,6 +3955,12 @@ module hatysa_tb;
     current_test = -1;
   end
 
+  initial forever begin
+    wait (current_test == 26);
+    run_update_overlay();
+    current_test = -1;
+  end
+
   // Watchdog
   initial begin
     #80000;
@@ -3978,6 +4053,7 @@ module hatysa_tb;
           "stall_bubble": test_number = 23;
           "victim_behind": test_number = 24;
           "victim_hold": test_number = 25;
+          "update_overlay": test_number = 26;
           default: bench_fail($sformatf("unknown test %s", tests[t]));
         endcase
         if (test_number >= 0) begin
