@@ -12,7 +12,7 @@
 +      "+test=share,core_reset,update_starve",
        "+test=apb_reset,alloc_window,confirm_leak,fill_overtake,hold_capture,evict_race,victim_entries,evict_pending,victim_unique,victim_lines,apb_core_reset,write_back_race",
        "+test=victim,victim_behind,victim_hold",
-       "+test=hold",
+       "+test=hold,update_overlay",
        "+test=registers",
        "+test=random +seed=1",
        "+test=random +seed=2",
@@ -37,7 +37,7 @@
 +      "+test=share,core_reset,update_starve",
        "+test=apb_reset,alloc_window,confirm_leak,fill_overtake,hold_capture,evict_race,victim_entries,evict_pending,victim_unique,victim_lines,write_back_race",
        "+test=victim,victim_behind,victim_hold",
-       "+test=hold",
+       "+test=hold,update_overlay",
        "+test=registers",
        "+test=random +seed=1",
        "+test=random +seed=2",
@@ -532,21 +532,21 @@
 +    reset_rates();
 +  endtask
 +
-   // Run each test in a process of its own, started by its number, so that the simulator compiles the tests apart
-   // rather than as one routine of many megabytes
-   int current_test = -1;
-@@ -3886,6 +4179,18 @@
+   // Case: an eviction or a downgrade whose compare meets an allocation of the same set in the decision stage. The
+   // allocation takes the way of the updated line, so only the overlay shows the compare that the line is gone.
+   localparam int OVERLAY_OFFSETS = 14;
+@@ -3961,6 +4254,18 @@
      current_test = -1;
    end
  
 +  initial forever begin
-+    wait (current_test == 26);
++    wait (current_test == 27);
 +    run_eco1_rates();
 +    current_test = -1;
 +  end
 +
 +  initial forever begin
-+    wait (current_test == 27);
++    wait (current_test == 28);
 +    run_eco1_own_free();
 +    current_test = -1;
 +  end
@@ -554,7 +554,7 @@
    // Watchdog
    initial begin
      #80000;
-@@ -3936,6 +4241,9 @@
+@@ -4011,6 +4316,9 @@
      if ($test$plusargs("evict_outstanding")) evict_outstanding = 1;
      if ($test$plusargs("pslverr_from_reset")) pslverr_from_reset = 1;
      if ($test$plusargs("keep_write_back_data")) keep_write_back_data = 1;
@@ -564,12 +564,12 @@
  
      // Run each test of a comma-separated list, each from its own reset
      begin
-@@ -3978,6 +4286,8 @@
-           "stall_bubble": test_number = 23;
+@@ -4054,6 +4362,8 @@
            "victim_behind": test_number = 24;
            "victim_hold": test_number = 25;
-+          "eco1_rates": test_number = 26;
-+          "eco1_own_free": test_number = 27;
+           "update_overlay": test_number = 26;
++          "eco1_rates": test_number = 27;
++          "eco1_own_free": test_number = 28;
            default: bench_fail($sformatf("unknown test %s", tests[t]));
          endcase
          if (test_number >= 0) begin

@@ -687,21 +687,21 @@
 +    $display("FIGURE eco2_writer_wait_cycles %0d", worst);
 +  endtask
 +
-   // Run each test in a process of its own, started by its number, so that the simulator compiles the tests apart
-   // rather than as one routine of many megabytes
-   int current_test = -1;
-@@ -4191,6 +4630,18 @@
+   // Case: an eviction or a downgrade whose compare meets an allocation of the same set in the decision stage. The
+   // allocation takes the way of the updated line, so only the overlay shows the compare that the line is gone.
+   localparam int OVERLAY_OFFSETS = 14;
+@@ -4266,6 +4705,18 @@
      current_test = -1;
    end
  
 +  initial forever begin
-+    wait (current_test == 28);
++    wait (current_test == 29);
 +    run_eco2_reads();
 +    current_test = -1;
 +  end
 +
 +  initial forever begin
-+    wait (current_test == 29);
++    wait (current_test == 30);
 +    run_eco2_writer();
 +    current_test = -1;
 +  end
@@ -709,7 +709,7 @@
    // Watchdog
    initial begin
      #80000;
-@@ -4244,6 +4695,8 @@
+@@ -4319,6 +4770,8 @@
      if ($test$plusargs("keep_order_enable")) keep_order_enable = 1;
      if ($test$plusargs("split_pairs")) split_pairs = 1;
      if ($test$plusargs("rate_reads")) rate_reads = 1;
@@ -718,12 +718,12 @@
  
      // Run each test of a comma-separated list, each from its own reset
      begin
-@@ -4288,6 +4741,8 @@
-           "victim_hold": test_number = 25;
-           "eco1_rates": test_number = 26;
-           "eco1_own_free": test_number = 27;
-+          "eco2_reads": test_number = 28;
-+          "eco2_writer": test_number = 29;
+@@ -4364,6 +4817,8 @@
+           "update_overlay": test_number = 26;
+           "eco1_rates": test_number = 27;
+           "eco1_own_free": test_number = 28;
++          "eco2_reads": test_number = 29;
++          "eco2_writer": test_number = 30;
            default: bench_fail($sformatf("unknown test %s", tests[t]));
          endcase
          if (test_number >= 0) begin
