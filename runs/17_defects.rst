@@ -57,8 +57,22 @@ gave stop 0 partial 0001, expected a unique hit"; "stop 3: read of unique
 victim 049d22e90da, ordered 1 cycles after its allocation, gave stop 3
 partial 0000, expected a unique hit"). With them, ``make bench-ring_stop
 bench-hatysa`` caught 30 of 30 drawn and 20 of 20 control mutants at each
-level. The whole sign-off runs below, but DS3 and DT3, were made before
-these four tests joined the bench (commit b2f2a25). The benches give the
+level.
+
+In revision C's draw two more survived. The update engine's compare without
+the decision-stage overlay in stop 3 (``rtl/stop_filter_update.sv`` line 109)
+is now caught by ``update_overlay``, a downgrade whose compare meets an
+allocation of its set ("overlay: stop 3 lost 049cc6a7b2c, allocated over way
+0 of 049cc6a732c, whose downgrade was sent 8 cycles after the request"). The
+removal of stop 2's refused-read hold (``rtl/ring_stop.sv`` line 375)
+survives: at one order every two cycles no traffic that was tried starved the
+read, because the pending-write buffer's own hold or a free bank cycle let it
+through, and a case built on cluster 2's own one-bank stream passed on the
+mutant. That is listed in the README.
+
+The whole sign-off runs below, but DS3 and DT3, were made before the tests
+``victim_behind`` and ``victim_hold`` joined the bench (commit b2f2a25), and
+all of them before ``update_overlay`` (commit 26f1d47). The benches give the
 same figures with and without them, and DS3 and DT3 caught every drawn
 mutant.
 
