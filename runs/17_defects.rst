@@ -71,8 +71,9 @@ through, and a case built on cluster 2's own one-bank stream passed on the
 mutant. That is listed in the README.
 
 The whole sign-off runs below, but DS3 and DT3, were made before the tests
-``victim_behind`` and ``victim_hold`` joined the bench (commit b2f2a25), and
-all of them before ``update_overlay`` (commit 26f1d47). The benches give the
+``update_starve``, ``stall_bubble``, ``victim_behind`` and ``victim_hold``
+joined the bench (commit b2f2a25), and all of them before ``update_overlay``
+(commit 26f1d47). The benches give the
 same figures with and without them, and DS3 and DT3 caught every drawn
 mutant.
 

@@ -499,3 +499,17 @@ the paths or reports behind it, is in the file named in the first column.
      -
      -
      -
+   * - ``18_release_r4.rst`` (R4)
+     - all seven levels
+     - release run from a clean checkout of 5a55125: SIGNOFF PASS under the
+       release bars at A's and D's levels; ``ring_stop_eco1``'s bench did not
+       build beside a CI run, which failed B's and C's levels, and signed off
+       again in the same clone all three passed; every final DEF equal to run
+       17's
+     - as S11, T16, E5, B3, C4, DS3, DT3
+     - 0
+     - as run 17
+     - as run 17
+     - 0
+     - as run 17
+     - as run 17
