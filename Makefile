@@ -191,7 +191,8 @@ bench-hatysa_eco2: $(HATYSA_ECO2)/hatysa.json
 # revision C's at its top.
 .PHONY: ci
 ci: bench-hatysa bench-ring_stop bench-ring_stop_eco1 bench-hatysa_eco2 ci-ring_stop early-ring_stop early-hatysa check-floorplan-bad route-overflow-bad \
-    scan-shift-ring_stop reset-x-ring_stop reset-x-hatysa sram-test check-targets-bad early-ring_stop_1250 early-hatysa_1250 same-pins-bad
+    scan-shift-ring_stop reset-x-ring_stop reset-x-hatysa sram-test check-targets-bad early-ring_stop_1250 early-hatysa_1250 same-pins-bad \
+    metal-space-bad
 
 # Speed grade D: revision A's RTL laid out again for a 1.25 GHz core clock, in folders and with constraints of its
 # own. A target with the grade's level name, such as backend-ring_stop_1250, runs the base's rule on them.

@@ -351,3 +351,26 @@ $(FLAT_SESSIONS:%=$(FLAT_SCALED)/%/verdict.txt): $(FLAT_SCALED)/%/verdict.txt: $
 flat-timing-a-scaled: $(FLAT_SESSIONS:%=$(FLAT_SCALED)/%/verdict.txt)
 	@cat $(FLAT_SESSIONS:%=$(FLAT_SCALED)/%/summary.txt)
 	@cat $^
+
+# The metal spacing deck, which the sign-off command's drc check runs on each level's whole GDS (decks.own), shown
+# failing on a hand-made layout with gaps under the least spacing at short edges, and passing on the same shapes at it
+METAL_SPACE_DECK := signoff/decks/metal_space.drc
+METAL_SPACE_CHECK := build/checks/metal_space
+# The deck's report path counts from the input's folder unless it is absolute
+METAL_SPACE_ABS := $(abspath $(METAL_SPACE_CHECK))
+.PHONY: metal-space-bad
+metal-space-bad: $(METAL_SPACE_DECK) tests/cases/metal_space/make_cases.py
+	@mkdir -p $(METAL_SPACE_CHECK)
+	$(PYTHON) tests/cases/metal_space/make_cases.py --bad $(METAL_SPACE_CHECK)/bad.gds --good $(METAL_SPACE_CHECK)/good.gds
+	klayout -b -r $(METAL_SPACE_DECK) -rd input=$(METAL_SPACE_ABS)/bad.gds -rd top_cell=metal_space \
+	    -rd report=$(METAL_SPACE_ABS)/bad.lyrdb | tee $(METAL_SPACE_CHECK)/bad.log
+	grep -q 'METAL SPACE FINISHED' $(METAL_SPACE_CHECK)/bad.log
+	test "$$(grep -c '<category>.M3.S.1.</category>' $(METAL_SPACE_CHECK)/bad.lyrdb)" = 2
+	test "$$(grep -c '<category>.M4.S.1.</category>' $(METAL_SPACE_CHECK)/bad.lyrdb)" = 1
+	test "$$(grep -c '<category>.M8.S.1.</category>' $(METAL_SPACE_CHECK)/bad.lyrdb)" = 1
+	klayout -b -r $(METAL_SPACE_DECK) -rd input=$(METAL_SPACE_ABS)/good.gds -rd top_cell=metal_space \
+	    -rd report=$(METAL_SPACE_ABS)/good.lyrdb | tee $(METAL_SPACE_CHECK)/good.log
+	grep -q 'METAL SPACE FINISHED' $(METAL_SPACE_CHECK)/good.log
+	grep -q '<items>' $(METAL_SPACE_CHECK)/good.lyrdb
+	! grep -q '<item>' $(METAL_SPACE_CHECK)/good.lyrdb
+	@echo "The metal spacing deck found the 4 short gaps of the bad layout and none at the least spacing, as it must"

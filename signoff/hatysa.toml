@@ -107,3 +107,8 @@ reason = "the chains shift only in shift mode; in functional mode scan_en is hel
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are word-aligned, so the byte offset is ignored, and the slave starts each transfer on apb_psel and ends it with apb_pready, so apb_penable carries nothing it needs"
+
+# The kit's deck holds M1 to M9 to their least spacing only between edges long enough or in one direction; this
+# deck holds every edge to it, line ends included, over the whole GDS
+[decks]
+own = ["signoff/decks/metal_space.drc"]

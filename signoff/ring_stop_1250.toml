@@ -78,3 +78,8 @@ reason = "snoop kinds are 0 and 1 only, so the kind's upper bit is 0, and bits 6
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata", "cluster_upd_data[47]", "cluster_upd_data[48]", "cluster_upd_data[49]"]
 reason = "registers are word-aligned, only STOP_CTRL bit 0 takes write data (a write to a counter clears it whatever the data), and update bits 49:47 are reserved"
+
+# The kit's deck holds M1 to M9 to their least spacing only between edges long enough or in one direction; this
+# deck holds every edge to it, line ends included, over the whole GDS
+[decks]
+own = ["signoff/decks/metal_space.drc"]
