@@ -81,12 +81,12 @@ def read_def(path):
         design["pins"][name] = {"direction": direction.group(1) if direction else None,
                                 "use": use.group(1) if use else "SIGNAL", "shapes": shapes}
 
-    # Gather the routed segments of every net as centre lines by layer, those of the port nets also by net, and the
-    # via points
+    # Gather the routed segments of every net as centre lines by layer, those of the port nets also by the ports that
+    # they join, and the via points
     design["wires"], design["port_wires"], design["vias"] = {}, {}, []
     for name in ("SPECIALNETS", "NETS"):
         for entry in section(text, name, path).split("\n    - ")[1:]:
-            net = entry.split()[0]
+            ports = re.findall(r"\(\s*PIN\s+(\S+)\s*\)", entry.split(";")[0])
             for layer, route in re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+(.*?)(?=\n\s*(?:NEW|;|\+)|;)", entry, re.S):
                 points, last = [], None
                 for x, y, _ in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*(-?\d+)?\s*\)", route):
@@ -95,12 +95,11 @@ def read_def(path):
                     last = (x, y)
                     points.append(last)
                 wires = design["wires"].setdefault(layer, db.Edges())
-                own = design["port_wires"].setdefault(net, {}).setdefault(layer, db.Edges()) \
-                    if net in design["pins"] else None
+                owns = [design["port_wires"].setdefault(port, {}).setdefault(layer, db.Edges()) for port in ports]
                 for start, end in zip(points, points[1:]):
                     segment = db.Edge(start[0], start[1], end[0], end[1])
                     wires.insert(segment)
-                    if own is not None:
+                    for own in owns:
                         own.insert(segment)
                 if points and re.search(r"\)\s+[A-Za-z]\w*\s*$", route.strip()):
                     design["vias"].append(points[-1])
@@ -250,18 +249,19 @@ def check_obstructions(checker, design, abstract, path, clearance):
     checker.check(not foreign, "the ways to %d pins on the notch's edges hold no other net's wire%s" % (
         sum(region.count() for region in ways.values()), (": " + " ".join(sorted(foreign)[:5])) if foreign else ""))
 
-    # Hold every wire of the layout under the abstract's obstructions, its pins or the ways to them
+    # Hold every wire of the layout under the abstract's obstructions, or its pins and the ways to them; near a pin,
+    # only the pin's own net may leave the obstructions
     reach = round(PIN_REACH * design["units"])
     routed = sorted(design["wires"])
     uncovered = []
     for layer in routed:
         cover = abstract["obstructions"].get(layer, db.Region()).dup()
         cover += ways.get(layer, db.Region()).sized(reach)
-        for pin in abstract["pins"].values():
-            for shape in pin["shapes"]:
-                if shape[0] == layer:
-                    cover.insert(db.Box(*shape[1:]).enlarged(reach, reach))
         outside = design["wires"][layer].outside_part(cover.merged())
+        for name, pin in abstract["pins"].items():
+            near = db.Region([db.Box(*shape[1:]).enlarged(reach, reach) for shape in pin["shapes"] if shape[0] == layer])
+            if not near.is_empty():
+                outside -= design["port_wires"].get(name, {}).get(layer, db.Edges()).inside_part(near)
         if not outside.is_empty():
             uncovered.append("%s (%.1f um)" % (layer, outside.length() / design["units"]))
     checker.check(not uncovered, "the obstructions and pins cover the layout's wires on %s%s" % (

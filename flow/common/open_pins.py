@@ -7,6 +7,9 @@ import klayout.db as db
 
 parser = argparse.ArgumentParser(description="Clear the obstructions of a LEF abstract around its pins.")
 parser.add_argument("abstract", help="LEF abstract of one block")
+parser.add_argument("--gds", help="the block's GDS, whose metal of other nets near each pin the obstructions keep; "
+                    "without it the whole clearance is cut, and the level above may come closer to that metal than the "
+                    "spacing rules allow")
 parser.add_argument("--margin", type=float, default=0.036, help="clearance around each pin, in um")
 parser.add_argument("--notch", action="store_true", help="leave the north-east quarter of the outline free")
 parser.add_argument("--notch-clearance", type=float, default=0.0,
@@ -17,6 +20,10 @@ args = parser.parse_args()
 
 # Work in tenths of a nanometre, finer than any coordinate of the abstract
 SCALE = 10000
+
+# The kit's stream layers of the metals, drawn and pin shapes
+METAL_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
+DRAWN, PIN = 0, 251
 
 
 def box(numbers):
@@ -80,14 +87,43 @@ if args.notch and clearance:
         for way in ways:
             region.insert(way)
 
-# Cut each pin with its clearance out of the obstructions of its layer, so that the level above can reach it
+# The block's metal on each pin layer, as drawn, in the abstract's units
+metal = {layer: db.Region() for layer in pins}
+if args.gds:
+    macro = re.search(r"^MACRO\s+(\S+)", text, re.M).group(1)
+    layout = db.Layout()
+    layout.read(args.gds)
+    if not layout.has_cell(macro):
+        raise SystemExit(f"{args.gds} has no cell {macro}")
+    cell = layout.cell(macro)
+    to_scale = db.ICplxTrans(layout.dbu * SCALE)
+for layer in pins if args.gds else []:
+    if layer not in METAL_LAYERS:
+        raise SystemExit(f"pins of {args.abstract} lie on {layer}, which is no metal of the kit")
+    near = pins[layer].sized(2 * margin).transformed(to_scale.inverted())
+    drawn = db.Region()
+    for datatype in (DRAWN, PIN):
+        index = layout.find_layer(METAL_LAYERS[layer], datatype)
+        if index is not None:
+            drawn.insert(db.RecursiveShapeIterator(layout, cell, index, near, False))
+    # Pin shapes carry their net's name as a property, and shapes of different properties stay apart in a merge
+    drawn.remove_properties()
+    metal[layer] = drawn.merged().transformed(to_scale)
+    if metal[layer].is_empty():
+        raise SystemExit(f"{args.gds} has no {layer} metal at the pins")
+
+# Cut each pin with its clearance out of the obstructions of its layer, so that the level above can reach it. Within
+# that clearance the abstract keeps the block's metal that is not the pin's own (none that touches a pin), exactly as
+# drawn, since the abstract's grown obstructions there would hide how close that metal comes to the pins.
 cleared = 0
 lines = ["  OBS"]
 for layer in layers:
     region = obstructions[layer].merged() & area
     if layer in pins:
         before = region.area()
-        region -= (pins[layer].sized(margin) & area)
+        zone = pins[layer].sized(margin) & area
+        others = metal[layer].not_interacting(pins[layer]) & zone
+        region = (region - zone + others).merged()
         cleared += before - region.area()
     lines.append(f"    LAYER {layer} ;")
     for shape in region.decompose_trapezoids_to_region().each():

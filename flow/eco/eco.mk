@@ -121,8 +121,8 @@ $(ECO1_VIEWS)/ring_stop_%.lib: $(ECO1)/14_final.odb $(ECO1_VIEWS)/ring_stop_func
 	$(ECO1_ENV) CORNERS=$* SDC=$(ECO1_VIEWS)/ring_stop_func.sdc STAGE_INPUT=$< VIEW_DIR=$(@D) \
 	    $(call layout,flow/common/views.tcl,$(ECO1)/logs/views_$*.log)
 
-$(ECO1_VIEWS)/ring_stop.lef: $(ECO1_VIEWS)/ring_stop_slow.lib flow/common/open_pins.py
-	$(PYTHON) flow/common/open_pins.py $(ECO1_VIEWS)/ring_stop_abstract.lef --out $@
+$(ECO1_VIEWS)/ring_stop.lef: $(ECO1_VIEWS)/ring_stop_slow.lib $(ECO1_FINAL)/ring_stop.gds flow/common/open_pins.py
+	$(PYTHON) flow/common/open_pins.py $(ECO1_VIEWS)/ring_stop_abstract.lef --gds $(ECO1_FINAL)/ring_stop.gds --out $@
 
 # Equivalence of the ECO netlist with the patched RTL
 $(ECO1)/equivalence.pass: $(ECO1_FINAL)/ring_stop.v scripts/drop_ports.py

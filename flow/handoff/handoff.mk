@@ -146,10 +146,11 @@ check-views: check-views-A check-views-B check-views-C check-views-D
 # Show the check failing on revision A's views with known faults: the router's abstract before it is cut to the L,
 # with one pin moved to another layer; a typical model whose APB ports lost their clock; a fast model that is the slow
 # one, as a session with both corners loaded would write it; and a slow model without the memory side's valid output.
-# A second run takes an abstract cut at the notch's edges, which leaves the wires in the notch's strip uncovered.
+# A second run takes an abstract cut at the notch's edges, which leaves the wires in the notch's strip uncovered, and a
+# third one cut round its pins without the GDS, which leaves other nets' wires beside the pins uncovered.
 VIEWS_BAD := $(VIEWS_CHECK)/bad
 check-views-bad: $(HATYSA)/views/hatysa_abstract.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/A/hatysa_$(corner).lib) \
-    $(HATYSA_FINAL)/hatysa.def scripts/check_views.py flow/common/open_pins.py
+    $(HATYSA_FINAL)/hatysa.def $(HATYSA_FINAL)/hatysa.gds scripts/check_views.py flow/common/open_pins.py
 	@mkdir -p $(VIEWS_BAD)
 	sed '/^  PIN clk$$/,/^  END clk$$/s/LAYER M4/LAYER M5/' $(HATYSA)/views/hatysa_abstract.lef > $(VIEWS_BAD)/hatysa.lef
 	sed 's/related_pin : "pclk"/related_pin : "presetn"/' $(HANDOFF)/A/hatysa_typical.lib > $(VIEWS_BAD)/hatysa_typical.lib
@@ -160,8 +161,12 @@ check-views-bad: $(HATYSA)/views/hatysa_abstract.lef $(foreach corner,$(HANDOFF_
 	grep -q 'FAIL 980 of 981 ports in the model: missing mem_req_valid' $(VIEWS_BAD)/bad.log
 	grep -q 'FAIL every clocked port has .*: [0-9]* have none, first apb_' $(VIEWS_BAD)/bad.log
 	grep -q "FAIL the fast model's clock-to-output is below the slow one's at every output" $(VIEWS_BAD)/bad.log
-	$(PYTHON) flow/common/open_pins.py $(HATYSA)/views/hatysa_abstract.lef --notch --layers $(HATYSA_ABSTRACT_LAYERS) \
+	$(PYTHON) flow/common/open_pins.py $(HATYSA)/views/hatysa_abstract.lef --gds $(HATYSA_FINAL)/hatysa.gds --notch --layers $(HATYSA_ABSTRACT_LAYERS) \
 	    --out $(VIEWS_BAD)/hatysa_edge.lef
 	! { $(call check-views-run,$(HATYSA_FINAL)/hatysa.def,$(VIEWS_BAD)/hatysa_edge.lef,$(HANDOFF)/A/hatysa_slow.lib,$(HANDOFF)/A/hatysa_typical.lib,$(HANDOFF)/A/hatysa_fast.lib,$(VIEWS_BAD)/edge.log); }
 	grep -q 'FAIL the obstructions and pins cover the layout.s wires .*: not on M2' $(VIEWS_BAD)/edge.log
+	$(PYTHON) flow/common/open_pins.py $(HATYSA)/views/hatysa_abstract.lef --notch \
+	    --notch-clearance $(HATYSA_NOTCH_CLEARANCE) --layers $(HATYSA_ABSTRACT_LAYERS) --out $(VIEWS_BAD)/hatysa_near.lef
+	! { $(call check-views-run,$(HATYSA_FINAL)/hatysa.def,$(VIEWS_BAD)/hatysa_near.lef,$(HANDOFF)/A/hatysa_slow.lib,$(HANDOFF)/A/hatysa_typical.lib,$(HANDOFF)/A/hatysa_fast.lib,$(VIEWS_BAD)/near.log); }
+	grep -q 'FAIL the obstructions and pins cover the layout.s wires .*: not on M4' $(VIEWS_BAD)/near.log
 	@echo "The views check failed on $(VIEWS_BAD), as it must"

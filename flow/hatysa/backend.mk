@@ -106,8 +106,8 @@ $(1)/views/hatysa_%.lib: $(1)/views/hatysa_%.sum
 $(1)/views/hatysa_abstract.lef: $(1)/views/hatysa_slow.lib
 	@test -f $$@
 
-$(1)/views/hatysa.lef: $(1)/views/hatysa_abstract.lef flow/common/open_pins.py
-	$(PYTHON) flow/common/open_pins.py $(1)/views/hatysa_abstract.lef --notch \
+$(1)/views/hatysa.lef: $(1)/views/hatysa_abstract.lef $(1)/final/hatysa.gds flow/common/open_pins.py
+	$(PYTHON) flow/common/open_pins.py $(1)/views/hatysa_abstract.lef --gds $(1)/final/hatysa.gds --notch \
 	    --notch-clearance $(HATYSA_NOTCH_CLEARANCE) --layers $(HATYSA_ABSTRACT_LAYERS) --out $$@
 endef
 

@@ -77,9 +77,10 @@ $(RING_STOP_VIEWS)/ring_stop_%.lib: $(RING_STOP)/12_final.odb $(RING_STOP_VIEWS)
 	$(RING_STOP_CORNER_ENV) CORNERS=$* SDC=$(RING_STOP_VIEWS)/ring_stop_func.sdc STAGE_INPUT=$< VIEW_DIR=$(@D) \
 	    $(call layout,flow/common/views.tcl,$(RING_STOP)/logs/views_$*.log)
 
-# The abstract's grown obstructions cover the pins, so they are cut back around each pin
-$(RING_STOP_VIEWS)/ring_stop.lef: $(RING_STOP_VIEWS)/ring_stop_slow.lib flow/common/open_pins.py
-	$(PYTHON) flow/common/open_pins.py $(RING_STOP_VIEWS)/ring_stop_abstract.lef --out $@
+# The abstract's grown obstructions cover the pins, so they are cut back around each pin, where the GDS's metal of
+# other nets stays obstructed as drawn
+$(RING_STOP_VIEWS)/ring_stop.lef: $(RING_STOP_VIEWS)/ring_stop_slow.lib $(RING_STOP_FINAL)/ring_stop.gds flow/common/open_pins.py
+	$(PYTHON) flow/common/open_pins.py $(RING_STOP_VIEWS)/ring_stop_abstract.lef --gds $(RING_STOP_FINAL)/ring_stop.gds --out $@
 
 # Picture of the routed layout, from a copy of the DEF without the supply nets, whose rails and straps would cover
 # the cells
