@@ -30,5 +30,6 @@ source $::env(FLOW_DIR)/notch.tcl
 # Place the partitions, the buffer SRAMs and the pins
 source $::env(FLOW_DIR)/macros.tcl
 source $::env(FLOW_DIR)/pins.tcl
+source $::env(FLOW_DIR)/pin_strip.tcl
 
 source $::env(COMMON_DIR)/save.tcl

@@ -46,7 +46,7 @@ $(HATYSA)/$(1).odb: $(HATYSA)/$(1).sum
 	$(HATYSA_ENV) STAGE_INPUT=$(3) STAGE_OUTPUT=$$@ $$(call layout,$(2),$(HATYSA)/logs/$(1).log)
 endef
 
-$(eval $(call hatysa-stage,2_floorplan,$(HATYSA_FLOW)/floorplan.tcl,$(HATYSA_NETLIST),$(HATYSA_FLOW)/notch.tcl $(HATYSA_FLOW)/macros.tcl $(HATYSA_FLOW)/pins.tcl $(RING_STOP_LEF) $(HATYSA_MACRO_LIBS) $(HATYSA_PIN_SOURCE:%=flow/common/copy_pins.tcl %)))
+$(eval $(call hatysa-stage,2_floorplan,$(HATYSA_FLOW)/floorplan.tcl,$(HATYSA_NETLIST),$(HATYSA_FLOW)/notch.tcl $(HATYSA_FLOW)/macros.tcl $(HATYSA_FLOW)/pins.tcl $(HATYSA_FLOW)/pin_strip.tcl $(RING_STOP_LEF) $(HATYSA_MACRO_LIBS) $(HATYSA_PIN_SOURCE:%=flow/common/copy_pins.tcl %)))
 $(eval $(call hatysa-stage,3_grid,$(HATYSA_FLOW)/grid.tcl,$(HATYSA)/2_floorplan.odb))
 $(eval $(call hatysa-stage,4_scan,flow/common/scan_swap.tcl,$(HATYSA)/3_grid.odb))
 $(eval $(call hatysa-stage,5_global,flow/common/global_place.tcl,$(HATYSA)/4_scan.odb,flow/common/balance_registers.tcl))

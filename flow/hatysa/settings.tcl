@@ -72,5 +72,13 @@ set cap_margin 10
 # Routing
 set routing_adjustment 0.2
 
+# The channel under the notch carries stop 0's ring lanes and the east ports' wires west, and its gcells just outside
+# stop 0's and stop 1's ring pins are the top's tightest at global route. A strip of 2.16 um (eight rows) along each
+# partition's ring side is kept free of logic, and the hold register is placed after global placement midway between
+# the four stops' ring_hold pins, 10 um north of the middle, where its buffers stay out of the channel and it is still
+# within 10 um of even. Without these, one or two gcell edges there took more than what detailed routing can fill.
+set pin_strip 2.16
+set balanced_registers {u_hold.ring_hold* u_stop*/ring_hold 0 10}
+
 # Fill
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,19 +1,10 @@
 # Top settings of the 1.25 GHz grade, over the base's
 
-# The hold register, placed after global placement midway between the four stops' ring_hold pins. At the middle
-# itself, 6 um above stop 1, its buffers joined the east-west nets that crowd into the channel under the notch, and
-# M4 overflowed there at global route; 10 um further north it is still within 10 um of even.
-set balanced_registers {u_hold.ring_hold* u_stop*/ring_hold 0 10}
-
 # Hold misses left after repair are repaired again to 5 ps. mem_req_ready reaches the buffer SRAMs' enable, address
 # and write select, whose window between setup at SS and hold at FF leaves no room for the 10 ps margin. With the
 # address and write select buffered at their pins (below), 5 ps fits: routed, setup +16.6 ps at SS and hold +5.1 ps
 # at FF in run D7, where a 2 ps floor gave +13.2 and +2.4 ps (D6).
 set hold_floor_margin 5
-
-# A strip of 2.16 um (eight rows) along each partition's ring side kept free of logic. Without it the gcells just
-# outside stop 0's and stop 1's ring pins took 104% of what detailed routing can fill at global route.
-set pin_strip 2.16
 
 # A buffer of its own at each address and write select pin of the order buffer's SRAMs. The late mem_req_ready
 # selects them through muxes that drove both macros over long wires, and their slow edges at SS spread the path
