@@ -18,7 +18,9 @@ def main():
         for line in report:
             fields = line.split()
             if len(fields) == 2 and fields[0] in ("removed", "moved"):
-                names.append(fields[1])
+                # The DEF's escapes before brackets are dropped, as sign-off drops them from the names it compares,
+                # which also keeps the list valid TOML
+                names.append(fields[1].replace("\\", ""))
             elif len(fields) != 2:
                 sys.exit(f"{args.changes}: unparsed line: {line.rstrip()}")
     if not names:

@@ -15,25 +15,30 @@ gds = "build/hatysa_eco2/final/hatysa.gds"
 start = "build/hatysa_eco1/final/hatysa.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The ECO's new registers are new sinks of the leaves of the clock tree. The cells that it removed are those whose
-# signals the netlist update builds anew from the new netlist, and the cells that it moved are resized cells that
-# legalization shifted. The names below are written by scripts/frozen_except.py from the ECO stage's change report
-# (build/hatysa_eco2/reports/14_eco.changes), after the four patterns of the new registers.
+# signals the netlist update builds anew from the new netlist, and the cells that it moved are those that legalization
+# shifted around the repair's new and resized cells. The names below are written by scripts/frozen_except.py from the
+# ECO stage's change report (build/hatysa_eco2/reports/14_eco.changes), after the four patterns of the new registers.
 except = [
     "u_ordering_point.waiting_valid_q*",
     "u_ordering_point.waiting_owner_q*",
     "u_ordering_point.waiting_line_q*",
     "u_registers.ownership_only_q*",
-    "_12799_", "_12803_", "_12808_", "_12809_", "_12810_", "_13267_", "_13268_", "_13312_", "_13328_", "_13393_",
-    "_13407_", "_13409_", "_13410_", "_13454_", "_13491_", "_13552_", "_13596_", "_13610_", "_13634_", "_13637_",
-    "_13638_", "_13639_", "_13640_", "_13702_", "_13735_", "_13750_", "_13751_", "_13789_", "_13814_", "_13841_",
-    "_13850_", "_13855_", "_13858_", "_13919_", "_13980_", "_13981_", "_13982_", "_14006_", "_14067_", "_14068_",
-    "_14220_", "_14250_", "_14251_", "_14252_", "_14254_", "_14353_", "_14438_", "_14439_", "_14440_", "_14484_",
-    "_14502_", "_14582_", "_14602_", "_14627_", "_14671_", "_14677_", "_14679_", "_14688_", "_14689_", "_14732_",
-    "_14750_", "_14786_", "_14811_", "_14854_", "_14872_", "_14873_", "_14901_", "_14937_", "_14982_", "_15063_",
-    "_15064_", "_15125_", "_15169_", "_15181_", "_15186_", "_15247_", "_15248_", "_15249_", "hold4307", "hold4599",
-    "hold4802"
+    "_10558_", "_10559_", "_10567_", "_10587_", "_10590_", "_11907_", "_12109_", "_12113_", "_12122_", "_12421_",
+    "_12761_", "_12772_", "_12799_", "_12801_", "_12803_", "_12808_", "_12809_", "_12810_", "_13168_", "_13194_",
+    "_13216_", "_13267_", "_13268_", "_13312_", "_13328_", "_13393_", "_13407_", "_13409_", "_13410_", "_13454_",
+    "_13491_", "_13552_", "_13610_", "_13634_", "_13637_", "_13638_", "_13639_", "_13640_", "_13702_", "_13731_",
+    "_13735_", "_13750_", "_13751_", "_13789_", "_13814_", "_13850_", "_13855_", "_13858_", "_13919_", "_13980_",
+    "_13981_", "_13982_", "_14006_", "_14067_", "_14068_", "_14172_", "_14220_", "_14249_", "_14250_", "_14251_",
+    "_14252_", "_14253_", "_14254_", "_14353_", "_14438_", "_14439_", "_14440_", "_14484_", "_14582_", "_14602_",
+    "_14627_", "_14671_", "_14677_", "_14679_", "_14688_", "_14689_", "_14732_", "_14750_", "_14786_", "_14811_",
+    "_14854_", "_14872_", "_14873_", "_14901_", "_14937_", "_14938_", "_14987_", "_15011_", "_15061_", "_15062_",
+    "_15063_", "_15125_", "_15169_", "_15181_", "_15231_", "_15247_", "_15248_", "_15249_", "_15502_", "hold4011",
+    "remap2928", "remap3053", "remap3173", "rebuffer371", "rebuffer1102", "rebuffer1114", "rebuffer1152", "rebuffer1154", "rebuffer1155", "rebuffer1160",
+    "rebuffer1178", "rebuffer1183", "rebuffer1192", "rebuffer1297", "rebuffer1320", "rebuffer1779", "rebuffer1786", "rebuffer1795", "rebuffer1810", "rebuffer1836",
+    "rebuffer1839", "rebuffer2140", "rebuffer2147", "rebuffer2544", "rebuffer3026", "rebuffer3031", "rebuffer3032", "rebuffer3763", "rebuffer3764", "rebuffer3767",
+    "rebuffer4363", "rebuffer4364", "rebuffer4394", "u_ordering_point.in_slot_q[8]$_SDFF_PP0_"
 ]
-reason = "ECO 2 adds the collision rule's enable and its 44-flop waiting register, each hung on the clock leaf of a register of its own unit and stitched into that unit's chain; its netlist update removes 77 cells whose signals the new netlist builds anew, and legalization moves 4 of the 34 resized cells; no other cell of the start moves or goes"
+reason = "ECO 2 adds the collision rule's enable and its 44-flop waiting register, each hung on the clock leaf of a register of its own unit and stitched into that unit's chain; its netlist update removes 80 cells whose signals the new netlist builds anew, and legalization moves 54 cells of the start, 39 of them resized; no other cell of the start moves or goes"
 
 # Cells that the ECO moves, which the specification's late changes bound to 3% of the placed cells; adding and
 # resizing cells is free

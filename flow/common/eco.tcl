@@ -68,7 +68,29 @@ proc clock_root {net} {
     return $net
 }
 
-# Hang each new flop on the clock leaf of the nearest register of its own unit, and on that register's scan enable
+# Hang each new flop on a clock leaf of its own unit's registers, and on the scan enable of the register whose leaf it
+# takes. The candidates are the leaves of the unit's registers on the same clock within leaf_reach um of the nearest
+# one. Each is timed on estimated wires, and the flop takes the one that leaves the most slack on its own pins: setup
+# over the setup margin, and hold over half the hold margin, which is what the repair below keeps.
+set leaf_reach 10.0
+set wires_estimated 0
+proc flop_slack {inst} {
+    set worst inf
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin is_clock] || [get_property $pin direction] ni {input output}} {
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {$setup ne "" && $setup ne "INF"} {
+            set worst [expr {min($worst, $setup - $::setup_margin)}]
+        }
+        if {$hold ne "" && $hold ne "INF"} {
+            set worst [expr {min($worst, $hold - $::hold_margin / 2.0)}]
+        }
+    }
+    return $worst
+}
 foreach inst [changed_cells] {
     set name [$inst getName]
     set clock [$inst findITerm CLK]
@@ -78,8 +100,7 @@ foreach inst [changed_cells] {
     set root [clock_root [$clock getNet]]
     set unit [lindex [split $name .] 0]
     lassign [$inst getLocation] x y
-    set nearest ""
-    set nearest_distance inf
+    set registers {}
     foreach other [$block getInsts] {
         set other_name [$other getName]
         set other_clock [$other findITerm CLK]
@@ -89,25 +110,44 @@ foreach inst [changed_cells] {
             continue
         }
         lassign [$other getLocation] other_x other_y
-        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-        if {$distance < $nearest_distance} {
-            set nearest $other
-            set nearest_distance $distance
-        }
+        lappend registers [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other]
     }
-    if {$nearest eq ""} {
+    if {![llength $registers]} {
         error "new flop $name has no register of its unit $unit on the clock [$root getName]"
     }
-    set leaf [[$nearest findITerm CLK] getNet]
+    set registers [lsort -real -index 0 $registers]
+    if {!$wires_estimated} {
+        estimate_parasitics -placement
+        set wires_estimated 1
+    }
+    set reach [expr {[lindex $registers 0 0] + round($leaf_reach * $dbu)}]
+    set best ""
+    set leaves {}
+    foreach entry $registers {
+        lassign $entry distance other
+        set leaf [[$other findITerm CLK] getNet]
+        if {$distance > $reach || [dict exists $leaves [$leaf getName]]} {
+            continue
+        }
+        dict set leaves [$leaf getName] 1
+        $clock disconnect
+        $clock connect $leaf
+        set slack [flop_slack $inst]
+        if {$best eq "" || $slack > [lindex $best 0]} {
+            set best [list $slack $other $distance]
+        }
+    }
+    lassign $best slack chosen distance
+    set leaf [[$chosen findITerm CLK] getNet]
     $clock disconnect
     $clock connect $leaf
     set enable [$inst findITerm SE]
-    if {$enable ne "NULL" && [$nearest findITerm SE] ne "NULL"} {
+    if {$enable ne "NULL" && [$chosen findITerm SE] ne "NULL"} {
         $enable disconnect
-        $enable connect [[$nearest findITerm SE] getNet]
+        $enable connect [[$chosen findITerm SE] getNet]
     }
-    puts [format "ECO: new flop %s on clock leaf %s beside %s, %.1f um away" $name [$leaf getName] \
-        [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+    puts [format "ECO: new flop %s on clock leaf %s beside %s, %.1f um away, of %d leaves within reach, %.1f ps over the margins" \
+        $name [$leaf getName] [$chosen getName] [expr {$distance / double($dbu)}] [dict size $leaves] $slack]
 }
 
 # Keep the clock tree out of every repair, since it is frozen
