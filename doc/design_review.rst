@@ -344,12 +344,11 @@ timed again under the first fix as an analysis.
        the timing checks: 1.56 at SS and 0.69 at FF, each in the direction
        that is pessimistic for its check (specification, Speed grade D, SRAM
        derates). SRAM paths stay estimates. A's layout, timed flat under the
-       same derates with no change to A, misses setup at SS by 4.0 ps on
-       ``mem_req_ready`` into the buffer SRAMs (5 endpoints, -12.2 ps in
-       all); hold at FF keeps +8.9 ps. The README lists it among A's
-       weaknesses.
-     - D's sign-off runs DS3 and DT3 and D's flat timing, which read the
-       derates in every session; run DA2 (``make flat-timing-a-scaled``) for A
+       same derates with no change to A, keeps +2.5 ps of setup at SS, from
+       stop 2's filter SRAM into its update engine, and +10.2 ps of hold at
+       FF. The README lists that thin margin among A's weaknesses.
+     - D's sign-off runs DS4 and DT4 and D's flat timing, which read the
+       derates in every session; run DA3 (``make flat-timing-a-scaled``) for A
    * - D2
      - The request queue's pop sits in every stop's one-cycle slot decision
        behind the top's single ``ring_hold`` register. Flat timing of A was

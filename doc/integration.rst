@@ -10,7 +10,7 @@ block and what you receive with it. The ports and their protocols are specified
 in the Hatysa-RS interface, and the design in the Hatysa-RS specification.
 
 The figures in these notes come from the sign-off runs of the base design
-(revision A, runs S11 and T16) unless a revision is named.
+(revision A, runs S12 and T17) unless a revision is named.
 
 
 Clocks
@@ -51,12 +51,12 @@ that arrival. The timing models of ``hatysa`` carry the same insertion delays.
      - TT
      - FF
    * - ``clk``
-     - 342 ps
-     - 256 ps
-     - 208 ps
+     - 376 ps
+     - 283 ps
+     - 230 ps
    * - ``pclk``
-     - 144 ps
-     - 110 ps
+     - 142 ps
+     - 108 ps
      - 90 ps
 
 
@@ -201,7 +201,7 @@ Power
 The block's static IR-drop share is 2% of the supply at the top level and 1%
 inside each ring stop, against the 3% allowed in all. The figures assume feed
 points along the block's M9 straps, every 10.8 um a rail, which are its supply
-pins. The block draws 255.4 mW on the sign-off workload at 888 ps, of which
+pins. The block draws 255.0 mW on the sign-off workload at 888 ps, of which
 234.6 mW is in the four stops (58.6 mW each, with their SRAMs) and the rest in
 the top's logic and its two buffer SRAMs. It drops 1.54% at the top level and
 0.22% inside a stop, 1.76% together.
@@ -238,8 +238,8 @@ The block is fully scanned with 21 chains, shifted by ``scan_en`` high with
      - APB slave
      - 80, true
 
-ECO 2 adds 45 flops to chains 18 and 19 of revision C, which then hold 911
-flops (inverted) and 950 (true). A chain inverts its data when it holds an odd
+ECO 2 adds 45 flops to chains 18 and 19 of revision C, which then hold 918
+flops (true) and 943 (inverted). A chain inverts its data when it holds an odd
 number of flops, because the scan flop of the kit has an inverting output.
 
 The reset and clock-domain synchronizers are not on any chain, and the SRAM
@@ -297,7 +297,10 @@ these views from a clean checkout.
      - abstract with which you place and route around the block: the
        366.48 x 244.32 um box, every signal pin with its shape and layer,
        ``VDD`` and ``VSS`` as pins on the M9 straps, and obstructions on M1
-       to M9 over the L. M8 carries the block's mesh and is blocked whole.
+       to M9 over the L. Within 36 nm of a pin only that pin's own metal is
+       left open: the block's other wires there stay blocked as drawn, so
+       that your wires keep their spacing to them. M8 carries the block's
+       mesh and is blocked whole.
        M9 is blocked between the straps, which you feed from the chip's grid
        through V9 from above or with M9 straps that continue them at the same
        x. The notch is free from 0.2 um inside its edges. That strip holds
@@ -316,7 +319,8 @@ these views from a clean checkout.
      - routed database of the ring stop
    * - ``ring_stop.lef``
      - partition
-     - abstract with which the top was placed and routed
+     - abstract with which the top was placed and routed; within 36 nm of
+       a pin only that pin's own metal is left open
    * - ``ring_stop_slow.lib``, ``ring_stop_typical.lib``,
        ``ring_stop_fast.lib``
      - partition
@@ -411,13 +415,13 @@ What differs for integration:
      - 2.5 ns
      -
    * - power on the sign-off workload
-     - 255.4 mW (58.6 mW a stop)
+     - 255.0 mW (58.6 mW a stop)
      - 271.0 mW (62.3 mW a stop)
-     - at TT, on the same workload at each grade's clock (runs T16, DT3)
+     - at TT, on the same workload at each grade's clock (runs T17, DT4)
    * - static IR drop, top and stop
      - 1.54%, 0.22%
      - 1.61%, 0.32%
-     - against 2% and 1% (runs T16, S11, DT3, DS3)
+     - against 2% and 1% (runs T17, S12, DT4, DS4)
    * - SRAM timing
      - typical view with a 10% derate on delay
      - typical view scaled by the kit's corner ratios on delay and checks

@@ -1540,11 +1540,14 @@ hierarchy.
      - one cycle of logic, unchanged; no fix needed
 
 The top keeps A's floorplan inside the kept outline. Four changes in the top's
-layout settings (``flow/hatysa/settings_1250.tcl``) came from D's reports: the
-hold register's placement, a strip 2.16 um wide along each partition's ring
-side that is kept free of logic, without which the gcells just outside stop
-0's and stop 1's ring pins overflowed at global route, the buffers at the
-buffer SRAMs' address and write select pins, and the 5 ps hold floor. The
+layout settings came from D's reports: the hold register's placement, a strip
+2.16 um wide along each partition's ring side that is kept free of logic,
+without which the gcells just outside stop 0's and stop 1's ring pins
+overflowed at global route, the buffers at the buffer SRAMs' address and
+write select pins, and the 5 ps hold floor. The first two now stand in the
+base's settings (``flow/hatysa/settings.tcl``) and serve A's top too, whose
+channel under the notch is as full; the other two are D's alone
+(``flow/hatysa/settings_1250.tcl``). The
 clock tree is A's, with no useful skew. The RTL is A's: no path needed an RTL
 patch.
 

@@ -513,3 +513,171 @@ the paths or reports behind it, is in the file named in the first column.
      - 0
      - as run 17
      - as run 17
+   * - ``19_metal_spacing.rst`` (A2)
+     - hatysa
+     - global route with the partition abstract that keeps other nets'
+       metal beside its pins: one gcell edge over the adjusted capacity, at
+       (183.5, 120.3) um
+     - +10.4
+     - 0
+     - +8.0 at FF
+     - 1 edge
+     -
+     - 2,425
+     - 13,413
+   * - ``19_metal_spacing.rst`` (A3)
+     - hatysa
+     - global route with the ring-side strip too: two edges over; the
+       strip, made before the pins, moved the east ports
+     - +25.0
+     - 0
+     - +11.7 at FF
+     - 2 edges
+     -
+     - 2,432
+     - 13,583
+   * - ``19_metal_spacing.rst`` (A4)
+     - hatysa
+     - routed, with the hold register balanced too: no overflow, 0 router
+       violations; pins still moved
+     - +25.9
+     - 0
+     - +9.8 at FF
+     - none
+     - 0
+     - 2,444
+     - 13,385
+   * - ``19_metal_spacing.rst`` (D3)
+     - hatysa_1250
+     - global route on A4's moved pins: overflow and a hold miss on the
+       buffer SRAMs' address pins
+     - +19.1
+     - 0
+     - -25.2 at FF
+     - 3 edges
+     -
+     - 2,426
+     - 13,328
+   * - ``19_metal_spacing.rst`` (A5)
+     - hatysa
+     - routed, strips drawn after the pins: one end-of-line violation
+       against a pin's own via kept as an obstruction
+     - +25.9
+     - 0
+     - +11.0 at FF
+     - none
+     - 1
+     - 2,429
+     - 13,385
+   * - ``19_metal_spacing.rst`` (A6)
+     - hatysa
+     - routed, the pins' net-name property dropped before the abstract's
+       merge: the layout of commit 7593e61
+     - +25.8
+     - 0
+     - +11.0 at FF
+     - none
+     - 0
+     - 2,429
+     - 13,385
+   * - ``19_metal_spacing.rst`` (D4)
+     - hatysa_1250
+     - routed on A6's pins: the layout of commit 7593e61
+     - +16.6
+     - 0
+     - +5.1 at FF
+     - none
+     - 0
+     - 2,451
+     - 13,520
+   * - ``19_metal_spacing.rst`` (C)
+     - hatysa_eco2
+     - ECO 2 on B's new top, a new flop taking the leaf with the most
+       slack: 927 added, 238 resized, 80 removed, 54 moved
+     - +12.2
+     - 0
+     - +6.8 at FF
+     -
+     - 0
+     - 2,511
+     - 14,232
+   * - ``19_metal_spacing.rst`` (S12)
+     - ring_stop
+     - sign-off with the metal spacing deck, S11's layout: SIGNOFF PASS
+     - +24.9
+     - 0
+     - +10.1 at FF
+     - as S11
+     - 0
+     - 3,024
+     - 20,119
+   * - ``19_metal_spacing.rst`` (T17)
+     - hatysa
+     - sign-off of A6: SIGNOFF PASS
+     - +21.8
+     - 0
+     - +10.6 at FF
+     - none at global route
+     - 0
+     - 2,377
+     - 13,385
+   * - ``19_metal_spacing.rst`` (E6)
+     - ring_stop_eco1
+     - sign-off with the metal spacing deck, E5's layout: SIGNOFF PASS
+     - +24.9
+     - 0
+     - +10.1 at FF
+     -
+     - 0
+     - 3,024
+     - 20,122
+   * - ``19_metal_spacing.rst`` (B4)
+     - hatysa_eco1
+     - sign-off of A6's top on B's partition: SIGNOFF PASS
+     - +21.8
+     - 0
+     - +10.6 at FF
+     -
+     - 0
+     - 2,377
+     - 13,385
+   * - ``19_metal_spacing.rst`` (C5)
+     - hatysa_eco2
+     - sign-off of run C: SIGNOFF PASS
+     - +12.8
+     - 0
+     - +5.6 at FF
+     -
+     - 0
+     - 2,460
+     - 14,232
+   * - ``19_metal_spacing.rst`` (DS4)
+     - ring_stop_1250
+     - sign-off with the metal spacing deck, DS3's layout: SIGNOFF PASS
+     - +24.0
+     - 0
+     - +8.4 at FF
+     -
+     - 0
+     - 3,036
+     - 20,239
+   * - ``19_metal_spacing.rst`` (DT4)
+     - hatysa_1250
+     - sign-off of D4: SIGNOFF PASS
+     - +16.1
+     - 0
+     - +4.4 at FF
+     - none at global route
+     - 0
+     - 2,399
+     - 13,520
+   * - ``19_metal_spacing.rst`` (DA3)
+     - hatysa (A)
+     - flat timing of A6 under D's SRAM derates, an analysis
+     - +2.5
+     - 0
+     - +10.2 at FF
+     -
+     -
+     -
+     -

@@ -14,19 +14,19 @@ hatysa,bench_share_cluster2_pct,12.5
 hatysa,bench_share_cluster3_pct,50
 hatysa,bench_snoop_heavy_hold_per_kcycle,688
 hatysa,bench_stall_ordered_per_kcycle,1000
-hatysa,cell_area_um2,2400.23
+hatysa,cell_area_um2,2377.04
 hatysa,core_area_um2,88783.5
 hatysa,die_area_um2,89538.4
 hatysa,excepted_endpoints,3964
 hatysa,exceptions,21
-hatysa,hold_slack_ns,0.005907
+hatysa,hold_slack_ns,0.010587
 hatysa,max_delays_ns,15.888
 hatysa,period_ns,0.888
-hatysa,power_mw,255.441
-hatysa,setup_slack_ns,0.019741
+hatysa,power_mw,255.014
+hatysa,setup_slack_ns,0.021834
 hatysa,synth_cells,9649
 hatysa,timed_endpoints,17717
-hatysa,wire_length_um,233941
+hatysa,wire_length_um,231531
 hatysa_1250,bench_cycles,9780
 hatysa_1250,bench_eviction_ordered_per_kcycle,286
 hatysa_1250,bench_four_cluster_ordered_per_kcycle,528
@@ -42,19 +42,19 @@ hatysa_1250,bench_share_cluster2_pct,12.5
 hatysa_1250,bench_share_cluster3_pct,50
 hatysa_1250,bench_snoop_heavy_hold_per_kcycle,689
 hatysa_1250,bench_stall_ordered_per_kcycle,1000
-hatysa_1250,cell_area_um2,2399.33
+hatysa_1250,cell_area_um2,2399.26
 hatysa_1250,core_area_um2,88783.5
 hatysa_1250,die_area_um2,89538.4
 hatysa_1250,excepted_endpoints,3964
 hatysa_1250,exceptions,21
-hatysa_1250,hold_slack_ns,0.004806
+hatysa_1250,hold_slack_ns,0.004357
 hatysa_1250,max_delays_ns,15.8
 hatysa_1250,period_ns,0.8
-hatysa_1250,power_mw,271.014
-hatysa_1250,setup_slack_ns,0.016069
+hatysa_1250,power_mw,271.013
+hatysa_1250,setup_slack_ns,0.016086
 hatysa_1250,synth_cells,9673
 hatysa_1250,timed_endpoints,17717
-hatysa_1250,wire_length_um,230562
+hatysa_1250,wire_length_um,230559
 hatysa_eco1,bench_cycles,12921
 hatysa_eco1,bench_eco1_after_reset_ordered_per_kcycle,500
 hatysa_eco1,bench_eco1_after_reset_share_cluster0_pct,25
@@ -103,19 +103,19 @@ hatysa_eco1,bench_share_cluster2_pct,25.2
 hatysa_eco1,bench_share_cluster3_pct,25.2
 hatysa_eco1,bench_snoop_heavy_hold_per_kcycle,644
 hatysa_eco1,bench_stall_ordered_per_kcycle,497
-hatysa_eco1,cell_area_um2,2400.23
+hatysa_eco1,cell_area_um2,2377.04
 hatysa_eco1,core_area_um2,88783.5
 hatysa_eco1,die_area_um2,89538.4
 hatysa_eco1,excepted_endpoints,3964
 hatysa_eco1,exceptions,21
-hatysa_eco1,hold_slack_ns,0.005907
+hatysa_eco1,hold_slack_ns,0.010587
 hatysa_eco1,max_delays_ns,15.888
 hatysa_eco1,period_ns,0.888
-hatysa_eco1,power_mw,254.487
-hatysa_eco1,setup_slack_ns,0.019741
+hatysa_eco1,power_mw,254.065
+hatysa_eco1,setup_slack_ns,0.021834
 hatysa_eco1,synth_cells,9649
 hatysa_eco1,timed_endpoints,17717
-hatysa_eco1,wire_length_um,233941
+hatysa_eco1,wire_length_um,231531
 hatysa_eco2,bench_cycles,12792
 hatysa_eco2,bench_eco1_after_reset_ordered_per_kcycle,500
 hatysa_eco2,bench_eco1_after_reset_share_cluster0_pct,25
@@ -165,20 +165,20 @@ hatysa_eco2,bench_share_cluster2_pct,25.2
 hatysa_eco2,bench_share_cluster3_pct,25.2
 hatysa_eco2,bench_snoop_heavy_hold_per_kcycle,632
 hatysa_eco2,bench_stall_ordered_per_kcycle,497
-hatysa_eco2,cell_area_um2,2452.01
+hatysa_eco2,cell_area_um2,2459.89
 hatysa_eco2,core_area_um2,88783.5
 hatysa_eco2,die_area_um2,89538.4
-hatysa_eco2,eco_moved_share,0.00028551
+hatysa_eco2,eco_moved_share,0.00379427
 hatysa_eco2,excepted_endpoints,4144
 hatysa_eco2,exceptions,21
-hatysa_eco2,hold_slack_ns,0.005594
+hatysa_eco2,hold_slack_ns,0.005649
 hatysa_eco2,max_delays_ns,15.888
 hatysa_eco2,period_ns,0.888
-hatysa_eco2,power_mw,254.618
-hatysa_eco2,setup_slack_ns,0.02146
+hatysa_eco2,power_mw,254.239
+hatysa_eco2,setup_slack_ns,0.01284
 hatysa_eco2,synth_cells,9915
 hatysa_eco2,timed_endpoints,17897
-hatysa_eco2,wire_length_um,239572
+hatysa_eco2,wire_length_um,240227
 ring_stop,bench_cycles,9796
 ring_stop,bench_eviction_ordered_per_kcycle,286
 ring_stop,bench_four_cluster_ordered_per_kcycle,528
