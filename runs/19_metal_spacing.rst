@@ -19,8 +19,8 @@ The metal spacing deck
 (18 nm on M1 to M3, 24 on M4 and M5, 32 on M6 and M7, 40 on M8 and M9)
 between any two edges, line ends and corners included, pin shapes counted as
 metal. Every level's configuration names it under ``decks.own``, so the
-sign-off command's drc check runs it on the whole GDS: about a minute at a
-top. ``make metal-space-bad``, in CI, shows it finding four short gaps in a
+sign-off command's drc check runs it on the whole GDS (62 s on A's top when
+run alone). ``make metal-space-bad``, in CI, shows it finding four short gaps in a
 hand-made layout (two on M3, one on M4, one on M8) and none when the same
 shapes stand at the least spacing.
 
