@@ -263,6 +263,12 @@ A's.
 Release 1.0 is commit 59383b1 of the Hatysa-RS repository: its release run
 (R2) signed off every level of the three revisions and built and checked
 these views from a clean checkout.
+Release 1.0's tops break the kit's least M3 spacing at the ring stops' pins,
+and its RTL lets a filter update wait without bound in revision A and idles
+the output one cycle after each memory-side stall; later commits mend all
+three. Release 1.1 is not made: until it is, take the views that ``make
+handoff`` builds at this commit, whose layouts gave SIGNOFF PASS at every
+level of the four revisions.
 
 .. list-table::
    :header-rows: 1
